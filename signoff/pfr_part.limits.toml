@@ -1,0 +1,27 @@
+# Yaupon-PFR partition (pfr_part): the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# ceiling: twice the planned 70,000 cells of one partition
+cells = 140000
+
+[limits]
+# 3% per rail at 1.25 times load is 2.4% at the workload's load.
+# The partition's share, from its own supply pins to its cells, is 0.6%.
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+
+[[timing.clock]]
+name = ["core_clk", "clk"]
+modes = ["func"]
+period_ns = 0.741
+uncertainty_ns = [0.008, 0.0222]
+
+[[timing.clock]]
+name = ["shift_clk", "clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
