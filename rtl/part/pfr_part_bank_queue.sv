@@ -1,0 +1,108 @@
+module pfr_part_bank_queue
+  import pfr_pkg::*;
+#(
+  parameter int UPDATE_BITS = 8 + 8 * ENTRIES_PER_WORD
+) (
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             scan_en,
+  input  logic [NUM_LANES-1:0]             write_valid,
+  input  logic [NUM_LANES-1:0][2:0]        write_offset,
+  input  logic [3:0]                       write_count,
+  input  logic                             write_commit,
+  input  logic                             write_pending,
+  input  logic [NUM_LANES-1:0][UPDATE_BITS-1:0] write_update,
+  input  logic                             read,
+  output logic [UPDATE_BITS-1:0]           head_update,
+  output logic                             waiting,
+  output logic [3:0]                       free
+);
+
+  logic [BANK_QUEUE_DEPTH-1:0][UPDATE_BITS-1:0] entry;
+  logic [BANK_QUEUE_DEPTH-1:0] head;
+  logic [BANK_QUEUE_DEPTH-1:0] held;
+  logic [BANK_QUEUE_DEPTH-1:0] placed;
+  logic [2:0] tail;
+
+  // multi-write into consecutive places behind the tail
+  for (genvar place = 0; place < BANK_QUEUE_DEPTH; place++) begin : g_place
+    logic [NUM_LANES-1:0] select;
+    logic [UPDATE_BITS-1:0] update;
+    logic place_load;
+    logic place_clk;
+    logic [UPDATE_BITS-1:0] stored;
+
+    always_comb begin
+      update = '0;
+      for (int slot = 0; slot < NUM_LANES; slot++) begin
+        select[slot] = write_valid[slot] && (3'(tail + write_offset[slot]) == 3'(place));
+        if (select[slot]) begin
+          update = update | write_update[slot];
+        end
+      end
+    end
+
+    // free places load while a beat for this bank waits, which keeps the room check and the lane select off the gate
+    assign placed[place] = |select;
+    assign place_load = write_pending && write_count != 0 && !held[place];
+
+    pfr_clock_gate u_place_gate (
+      .clk(clk),
+      .enable(place_load),
+      .test_enable(scan_en),
+      .gated_clk(place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      stored <= update;
+    end
+
+    assign entry[place] = stored;
+
+    select_check: assert property (@(posedge clk) disable iff (rst)
+      !(placed[place] && !place_load));
+  end
+
+  // one-hot head, so that the read of the head needs no decode
+  always_comb begin
+    head_update = '0;
+    for (int place = 0; place < BANK_QUEUE_DEPTH; place++) begin
+      if (head[place]) begin
+        head_update = head_update | entry[place];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= BANK_QUEUE_DEPTH'(1);
+    end else if (read) begin
+      head <= {head[BANK_QUEUE_DEPTH-2:0], head[BANK_QUEUE_DEPTH-1]};
+    end
+  end
+
+  // the commit of the beat arrives late, so it only selects between sums formed without it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail <= '0;
+      free <= 4'(BANK_QUEUE_DEPTH);
+      held <= '0;
+    end else if (write_commit) begin
+      tail <= tail + write_count[2:0];
+      free <= free - write_count + 4'(read);
+      held <= (held & ~(read ? head : '0)) | placed;
+    end else begin
+      free <= free + 4'(read);
+      held <= held & ~(read ? head : '0);
+    end
+  end
+
+  assign waiting = |held;
+
+  overflow_check: assert property (@(posedge clk) disable iff (rst)
+    !write_commit || 5'(write_count) <= 5'(free));
+
+  underflow_check: assert property (@(posedge clk) disable iff (rst)
+    !(read && !waiting));
+
+endmodule
