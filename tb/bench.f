@@ -1,0 +1,2 @@
+tb/pfr_model.sv
+tb/pfr_tb.sv

@@ -1,0 +1,2008 @@
+module pfr_tb;
+
+  import pfr_pkg::NUM_BANKS;
+  import pfr_model_pkg::*;
+
+  localparam int LANES = 8;
+  localparam int LANE_CREDITS = 8;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int RESPONSE_CYCLES = 6;
+  localparam int GUARD_BEFORE = 40;
+  localparam int GUARD_AFTER = 8;
+  localparam int RESET_ACTS = 8;
+  localparam int AXI_TIMEOUT = 64;
+  localparam int PRINTED_ERRORS = 40;
+  localparam int PASS_CYCLES = PASS_WINDOWS * WINDOW_CYCLES;
+
+  localparam bit [7:0] ADDRESS_CTRL = 8'h00;
+  localparam bit [7:0] ADDRESS_WINDOW = 8'h04;
+  localparam bit [7:0] ADDRESS_THRESH = 8'h08;
+  localparam bit [7:0] ADDRESS_STATUS = 8'h0C;
+  localparam bit [7:0] ADDRESS_MSG_COUNT = 8'h10;
+
+  localparam int CORE_RESET = 0;
+  localparam int CORE_SWEEP = 1;
+  localparam int CORE_READY = 2;
+  localparam int CORE_RUNNING = 3;
+
+  localparam int TRAFFIC_OFF = 0;
+  localparam int TRAFFIC_UNIFORM = 1;
+  localparam int TRAFFIC_PROFILE = 2;
+  localparam int TRAFFIC_SPARSE = 3;
+  localparam int TRAFFIC_HOT = 4;
+  localparam int TRAFFIC_QUEUE_FULL = 5;
+
+  localparam int LIST_OFF = 0;
+  localparam int LIST_RANDOM = 1;
+  localparam int LIST_EVERY = 2;
+  localparam int LIST_BURSTS = 3;
+  localparam int LIST_FILL = 4;
+  localparam int LIST_CHASE = 5;
+
+  localparam int LOOKUP_OFF = 0;
+  localparam int LOOKUP_RANDOM = 1;
+  localparam int LOOKUP_ALL = 2;
+  localparam int LOOKUP_RECENT = 3;
+
+  // dut ports
+  logic clk = 1'b0;
+  logic rst_n;
+  logic [7:0] rec_valid;
+  logic [511:0] rec_data;
+  logic [7:0] rec_credit;
+  logic rl_valid;
+  logic [63:0] rl_data;
+  logic fb_valid;
+  logic fb_ready;
+  logic [127:0] fb_data;
+  logic steer_req_valid;
+  logic steer_req_ready;
+  logic [8:0] steer_req_leaf;
+  logic [15:0] steer_req_entropy;
+  logic [7:0] steer_req_tag;
+  logic steer_rsp_valid;
+  logic [5:0] steer_rsp_path;
+  logic steer_rsp_hit;
+  logic [7:0] steer_rsp_tag;
+  logic axi_aclk;
+  logic axi_aresetn;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [7:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [7:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic scan_clk = 1'b0;
+  logic test_mode;
+  logic scan_en;
+  logic [39:0] scan_in;
+  logic [39:0] scan_out;
+
+  pfr_top dut (.*);
+
+  typedef struct {
+    int tag;
+    bit [5:0] path;
+    bit hit;
+    longint taken;
+    int leaf;
+  } response_t;
+
+  typedef struct {
+    longint cycle;
+    int lane;
+    int leaf;
+    int path;
+    bit mark;
+  } directed_t;
+
+  // run control
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 0.741;
+  int high_ps = 370;
+  int low_ps = 371;
+  bit clock_running = 0;
+  bit engine_enabled = 1;
+  longint edge_count = 0;
+  longint cycle_number = 0;
+  longint cycle_limit = 40000;
+  int errors = 0;
+  event cycle_done;
+
+  pfr_random random;
+  pfr_random axi_random;
+  pfr_counter_model counters;
+  pfr_list_model lists;
+  pfr_register_model registers;
+  pfr_config_history history;
+  pfr_schedule schedule;
+
+  // core epoch
+  int core_phase = CORE_RESET;
+  longint reset_asserted = 0;
+  longint reset_released = 0;
+  longint ready_cycle = -1;
+  longint first_credit = -1;
+  longint first_take = -1;
+  bit store_enabled = 0;
+
+  // record sender
+  int traffic_mode = TRAFFIC_OFF;
+  int credits [LANES];
+  bit guarded_local [LOCAL_SOURCES];
+  bit excluded_leaf [LEAVES];
+  bit ranking_paused = 0;
+  longint records_accepted = 0;
+  longint starved_lane_cycles = 0;
+  longint span_start = -1;
+  longint span_end = -1;
+  longint span_records = 0;
+  int hot_leaf = -1;
+  int hot_path = 0;
+  longint hot_records = 0;
+  int queue_leaves [$];
+  int queue_index = 0;
+  directed_t directed [$];
+
+  // feedback
+  int fb_mode = 1;
+  bit fb_previous_valid = 0;
+  bit fb_previous_ready = 0;
+  logic [127:0] fb_previous_data = '0;
+  int next_window = 0;
+  int next_partition = 0;
+  longint window_min = 0;
+  longint window_max = 0;
+  bit rank_stopped = 0;
+  int stop_after_window = -1;
+  longint message_edges [$];
+  longint partition_first [PARTITIONS];
+  longint partition_last [PARTITIONS];
+  int partition_messages [PARTITIONS];
+  longint latency_min = -1;
+  longint latency_max = -1;
+  bit hot_check_armed = 0;
+  int hot_lists_checked = 0;
+  int inexact_lists = 0;
+  int exact_lists = 0;
+  int listed_paths = 0;
+
+  // received lists and steering
+  int list_mode = LIST_OFF;
+  int list_percent = 0;
+  int list_parity = -1;
+  int list_sequence = 0;
+  int burst_left = 0;
+  int gap_left = 0;
+  longint list_edges [2][$];
+  int recent_leaves [$];
+  longint list_seen [LEAVES];
+  longint later_list_lookups = 0;
+  int lookup_mode = LOOKUP_OFF;
+  int lookup_percent = 0;
+  int lookup_parity = -1;
+  int lookup_next = 0;
+  bit request_active = 0;
+  int last_taken_leaf = 0;
+  int request_leaf = 0;
+  bit [15:0] request_entropy = '0;
+  int next_tag = 0;
+  response_t responses [$];
+  longint lookups_taken = 0;
+  longint responses_checked = 0;
+  longint waits_seen = 0;
+  longint longest_wait = 0;
+  longint ready_low_cycles = 0;
+  longint last_response = 0;
+
+  // register file
+  bit write_busy = 0;
+  bit read_busy = 0;
+  bit axi_monitor_on = 0;
+  bit axi_clock_check = 0;
+  bit power_hold = 0;
+  longint power_hold_from = 0;
+  bit background_done = 0;
+  int axi_edges_since_rise = 0;
+  int axi_edges_since_fall = 0;
+  bit sampled_awvalid = 0;
+  bit sampled_wvalid = 0;
+  bit sampled_arvalid = 0;
+  int overflow_expected = 0;
+  bit overflow_free = 0;
+
+  // scan
+  bit scan_observe = 0;
+  int scan_pulses = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= PRINTED_ERRORS)
+      $display("BENCH FAIL cycle %0d: %s", cycle_number, text);
+  endfunction
+
+  function automatic string describe_message(logic [127:0] data);
+    string text;
+    text = $sformatf("leaf %0d length %0d pass %0d sequence %0d paths", data[8:0], data[12:9], data[15:13], data[127:112]);
+    for (int entry = 0; entry < LIST_ENTRIES; entry++)
+      text = {text, $sformatf(" %0d", data[16 + 6 * entry +: 6])};
+    text = {text, " fractions"};
+    for (int entry = 0; entry < LIST_ENTRIES; entry++)
+      text = {text, $sformatf(" %0d", data[64 + 6 * entry +: 6])};
+    return text;
+  endfunction
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    forever begin
+      if (!clock_running)
+        wait (clock_running);
+      clk = 1'b1;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+      #(low_ps * 1ps);
+    end
+  end
+
+  always @(posedge clk)
+    edge_count = edge_count + 1;
+
+  always @(negedge clk) begin
+    if (engine_enabled)
+      cycle_step();
+  end
+
+  // the forwarded clock must rise on alternate core edges and never outside a core high phase
+  bit axi_previous_high = 0;
+  int axi_clock_cycles = 0;
+
+  always @(posedge clk) begin
+    #(20ps);
+    if (power_hold && cycle_number >= power_hold_from + 8 && axi_aclk !== 1'b0)
+      fail("axi_aclk runs while both resets are low at power-up");
+    if (axi_clock_check) begin
+      if (axi_aclk !== 1'b0 && axi_aclk !== 1'b1)
+        fail("axi_aclk unknown");
+      else if (axi_clock_cycles > 0 && axi_aclk == axi_previous_high)
+        fail($sformatf("axi_aclk is not the core clock divided by two (high %0b twice)", axi_aclk));
+      axi_previous_high = axi_aclk;
+      axi_clock_cycles++;
+    end else begin
+      axi_clock_cycles = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    #(20ps);
+    if (axi_clock_check && axi_aclk !== 1'b0)
+      fail("axi_aclk high while clk is low");
+  end
+
+  // cycle engine
+  task automatic cycle_step();
+    longint now;
+    now = edge_count + 1;
+    cycle_number = now;
+    if (now > cycle_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      report_and_finish();
+    end
+    monitor_sweep(now);
+    check_core_outputs(now);
+    drive_feedback(now);
+    monitor_feedback(now);
+    drive_lists(now);
+    monitor_responses(now);
+    drive_requests(now);
+    drive_records(now);
+    monitor_credits(now);
+    -> cycle_done;
+  endtask
+
+  task automatic check_core_outputs(longint now);
+    bit acted;
+    acted = core_phase != CORE_RESET || now >= reset_asserted + RESET_ACTS;
+    if (!acted)
+      return;
+    if ($isunknown({rec_credit, fb_valid, steer_req_ready, steer_rsp_valid}))
+      fail($sformatf("control output unknown: rec_credit %b fb_valid %b steer_req_ready %b steer_rsp_valid %b",
+                     rec_credit, fb_valid, steer_req_ready, steer_rsp_valid));
+    if (core_phase == CORE_RESET || core_phase == CORE_SWEEP) begin
+      if (rec_credit !== 8'h00 || fb_valid !== 1'b0 || steer_req_ready !== 1'b0 || steer_rsp_valid !== 1'b0)
+        fail($sformatf("output active in core reset or sweep: rec_credit %h fb_valid %b steer_req_ready %b steer_rsp_valid %b",
+                       rec_credit, fb_valid, steer_req_ready, steer_rsp_valid));
+    end
+    if (core_phase == CORE_SWEEP && now == reset_released + SWEEP_CYCLES + 32)
+      fail("steer_req_ready did not rise within 32 cycles of the end of the 256-cycle sweep");
+    if (core_phase == CORE_READY && fb_valid !== 1'b0)
+      fail("fb_valid before the first credit");
+  endtask
+
+  task automatic monitor_sweep(longint now);
+    if (core_phase == CORE_SWEEP && steer_req_ready === 1'b1) begin
+      ready_cycle = now;
+      core_phase = CORE_READY;
+      store_enabled = 1;
+      if (now - reset_released < SWEEP_CYCLES)
+        fail($sformatf("steer_req_ready rose %0d cycles after rst_n, before a 256-cycle sweep", now - reset_released));
+    end
+    if (core_phase == CORE_READY && rec_credit !== 8'h00) begin
+      if (rec_credit !== 8'hFF)
+        fail($sformatf("first credits not on every lane together: %b", rec_credit));
+      if (now - ready_cycle > 32)
+        fail($sformatf("first credit %0d cycles after steer_req_ready rose", now - ready_cycle));
+      first_credit = now;
+      core_phase = CORE_RUNNING;
+      schedule.begin_epoch(now);
+      counters.halving_counter = history.at(now).passes;
+      next_window = 0;
+      next_partition = 0;
+    end else if (core_phase == CORE_RUNNING && now < first_credit + LANE_CREDITS) begin
+      if (rec_credit !== 8'hFF)
+        fail($sformatf("initial credits not returned in 8 consecutive cycles (cycle C0+%0d: %b)", now - first_credit, rec_credit));
+    end
+  endtask
+
+  // feedback messages
+  task automatic drive_feedback(longint now);
+    case (fb_mode)
+      0: fb_ready = 1'b0;
+      1: fb_ready = 1'b1;
+      default: fb_ready = random.chance(60);
+    endcase
+  endtask
+
+  task automatic monitor_feedback(longint now);
+    if (core_phase != CORE_RUNNING) begin
+      fb_previous_valid = 0;
+      fb_previous_ready = 0;
+      return;
+    end
+    if (fb_valid === 1'b1) begin
+      if (fb_previous_valid && !fb_previous_ready && fb_data !== fb_previous_data)
+        fail("fb_data changed while fb_valid waited for fb_ready");
+      if (fb_ready === 1'b1)
+        handle_message(fb_data, now);
+    end else if (fb_previous_valid && !fb_previous_ready) begin
+      fail("fb_valid fell before fb_ready took the message");
+    end
+    fb_previous_valid = fb_valid === 1'b1;
+    fb_previous_ready = fb_ready === 1'b1;
+    fb_previous_data = fb_data;
+  endtask
+
+  function automatic void check_message_shape(logic [127:0] data, bit [127:0] expected);
+    int length;
+    int previous_fraction;
+    bit seen [PATHS];
+    if (data[8:0] !== expected[8:0] || data[15:13] !== expected[15:13] || data[127:112] !== expected[127:112])
+      fail($sformatf("message header differs: got %s, expected %s", describe_message(data), describe_message(expected)));
+    length = int'(data[12:9]);
+    if (length > LIST_ENTRIES) begin
+      fail($sformatf("list length above 8: %s", describe_message(data)));
+      return;
+    end
+    for (int path = 0; path < PATHS; path++)
+      seen[path] = 0;
+    previous_fraction = 0;
+    for (int entry = 0; entry < LIST_ENTRIES; entry++) begin
+      if (entry < length) begin
+        if (seen[data[16 + 6 * entry +: 6]])
+          fail($sformatf("path listed twice: %s", describe_message(data)));
+        seen[data[16 + 6 * entry +: 6]] = 1;
+        if (data[64 + 6 * entry +: 6] > 32 || data[64 + 6 * entry +: 6] < previous_fraction)
+          fail($sformatf("fractions out of order or range: %s", describe_message(data)));
+        previous_fraction = int'(data[64 + 6 * entry +: 6]);
+      end else if (data[16 + 6 * entry +: 6] !== 6'd0 || data[64 + 6 * entry +: 6] !== 6'd0) begin
+        fail($sformatf("entry beyond the length is not zero: %s", describe_message(data)));
+      end
+    end
+  endfunction
+
+  function automatic void handle_message(logic [127:0] data, longint now);
+    int window;
+    int leaf;
+    int partition;
+    config_t settings;
+    bit [127:0] expected;
+
+    window = next_window;
+    partition = next_partition;
+    leaf = partition * LOCAL_SOURCES + window % LOCAL_SOURCES;
+    message_edges.push_back(now);
+
+    if (rank_stopped && window > stop_after_window)
+      fail($sformatf("window %0d ran while rank_en was 0", window));
+
+    if (partition == 0) begin
+      if (window > 0 && window % PASS_WINDOWS == 0)
+        counters.end_pass(history.at(schedule.start(window) - WINDOW_CYCLES).passes);
+      schedule.bounds(window, now, window_min, window_max);
+      if (window_max < window_min)
+        fail($sformatf("message of window %0d came %0d cycles after its earliest start, before its reads could end",
+                       window, now - window_min));
+      if (schedule.exact(window)) begin
+        if (latency_min < 0 || now - window_min < latency_min)
+          latency_min = now - window_min;
+        if (now - window_min > latency_max)
+          latency_max = now - window_min;
+      end
+    end
+
+    settings = history.at(window_min);
+    expected = counters.rank(leaf, window, window_min, window_max, settings.max_fraction, settings.min_total);
+
+    if ($isunknown(data)) begin
+      fail($sformatf("fb_data unknown for window %0d partition %0d: %h", window, partition, data));
+    end else if (data[8:0] != leaf) begin
+      fail($sformatf("message out of order: got leaf %0d, expected leaf %0d of window %0d", data[8:0], leaf, window));
+    end else if (counters.inexact[leaf]) begin
+      inexact_lists++;
+      check_message_shape(data, expected);
+      if (leaf == hot_leaf && hot_check_armed) begin
+        hot_lists_checked++;
+        if (data[12:9] !== 4'd1 || data[21:16] !== hot_path[5:0] || data[69:64] < 6'd7 || data[69:64] > 6'd9)
+          fail($sformatf("hot source list shows wrapped or lost counts (one path %0d near fraction 8 expected): %s",
+                         hot_path, describe_message(data)));
+      end
+    end else begin
+      exact_lists++;
+      listed_paths += int'(data[12:9]);
+      if (data !== expected)
+        fail($sformatf("message mismatch in window %0d: got %s, expected %s", window, describe_message(data),
+                       describe_message(expected)));
+    end
+
+    if (span_start >= 0 && now >= span_start && now < span_end) begin
+      if (partition_messages[partition] == 0)
+        partition_first[partition] = now;
+      partition_last[partition] = now;
+      partition_messages[partition]++;
+    end
+
+    next_partition++;
+    if (next_partition == PARTITIONS) begin
+      next_partition = 0;
+      next_window++;
+    end
+  endfunction
+
+  // received lists
+  function automatic int list_leaf(int parity);
+    int leaf;
+    leaf = random.below(LEAVES);
+    if (parity >= 0)
+      leaf = (leaf & ~1) | parity;
+    return leaf;
+  endfunction
+
+  task automatic drive_lists(longint now);
+    bit send;
+    int leaf;
+    int length;
+    bit [63:0] data;
+
+    send = 0;
+    leaf = 0;
+    case (list_mode)
+      LIST_RANDOM: begin
+        send = random.chance(list_percent);
+        leaf = list_leaf(list_parity);
+      end
+      LIST_EVERY: begin
+        send = 1;
+        leaf = (list_sequence * 5) % LEAVES;
+        list_sequence++;
+      end
+      LIST_BURSTS: begin
+        if (burst_left == 0 && gap_left == 0) begin
+          burst_left = 1 + random.below(6);
+          gap_left = 2 + random.below(10);
+        end
+        if (burst_left > 0) begin
+          send = 1;
+          burst_left--;
+          leaf = list_leaf(list_parity);
+        end else begin
+          gap_left--;
+        end
+      end
+      LIST_FILL: begin
+        send = 1;
+        leaf = list_sequence % LEAVES;
+        list_sequence++;
+      end
+      LIST_CHASE: begin
+        send = random.chance(list_percent);
+        leaf = random.chance(70) ? last_taken_leaf : list_leaf(-1);
+      end
+      default: ;
+    endcase
+
+    data = {random.word32(), random.word32()};
+    if (send) begin
+      length = random.chance(15) ? 9 + random.below(7) : random.below(9);
+      data[8:0] = leaf[8:0];
+      data[12:9] = length[3:0];
+      if (store_enabled)
+        lists.store(data);
+      list_edges[leaf % 2].push_back(now);
+      list_seen[leaf] = now;
+      recent_leaves.push_back(leaf);
+      if (recent_leaves.size() > 16)
+        void'(recent_leaves.pop_front());
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      while (list_edges[parity].size() > 0 && list_edges[parity][0] < now - 1000)
+        void'(list_edges[parity].pop_front());
+    end
+    rl_valid = send;
+    rl_data = data;
+  endtask
+
+  function automatic int lists_between(int parity, longint first, longint last);
+    int count;
+    count = 0;
+    foreach (list_edges[parity][index]) begin
+      if (list_edges[parity][index] >= first && list_edges[parity][index] <= last)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // steering responses
+  task automatic monitor_responses(longint now);
+    response_t item;
+    longint wait_cycles_seen;
+    longint earliest;
+    int allowed;
+
+    if (core_phase == CORE_RESET || core_phase == CORE_SWEEP)
+      return;
+
+    if (steer_rsp_valid === 1'b1) begin
+      if (responses.size() == 0) begin
+        fail("steering response without a request");
+      end else begin
+        item = responses.pop_front();
+        responses_checked++;
+        if (list_seen[item.leaf] > item.taken)
+          later_list_lookups++;
+        // responses leave in request order, so a lookup also waits for the one ahead of it
+        earliest = item.taken + RESPONSE_CYCLES;
+        if (last_response + 1 > earliest)
+          earliest = last_response + 1;
+        last_response = now;
+        wait_cycles_seen = now - earliest;
+        if (steer_rsp_tag !== item.tag[7:0] || steer_rsp_path !== item.path || steer_rsp_hit !== item.hit)
+          fail($sformatf("steering response for leaf %0d taken at %0d: got tag %0d path %0d hit %b, expected tag %0d path %0d hit %b",
+                         item.leaf, item.taken, steer_rsp_tag, steer_rsp_path, steer_rsp_hit,
+                         item.tag[7:0], item.path, item.hit));
+        if (now < item.taken + RESPONSE_CYCLES) begin
+          fail($sformatf("steering response %0d cycles after its request, before t+6", now - item.taken));
+        end else if (wait_cycles_seen > 0) begin
+          waits_seen++;
+          if (wait_cycles_seen > longest_wait)
+            longest_wait = wait_cycles_seen;
+          allowed = lists_between(item.leaf % 2, item.taken - 6, now);
+          if (wait_cycles_seen > allowed)
+            fail($sformatf("lookup of leaf %0d waited %0d cycles with only %0d lists for its macro nearby",
+                           item.leaf, wait_cycles_seen, allowed));
+        end
+      end
+    end
+
+    if (responses.size() > 0 && now > responses[0].taken + RESPONSE_CYCLES + 600) begin
+      fail($sformatf("no response for the lookup of leaf %0d taken at %0d", responses[0].leaf, responses[0].taken));
+      void'(responses.pop_front());
+    end
+
+    if (steer_req_ready === 1'b0) begin
+      ready_low_cycles++;
+      if (lists_between(0, now - 6, now) + lists_between(1, now - 6, now) == 0)
+        fail("steer_req_ready low with no received list in the last 6 cycles");
+    end
+  endtask
+
+  task automatic drive_requests(longint now);
+    response_t item;
+    bit start;
+
+    if (!request_active) begin
+      start = 0;
+      case (lookup_mode)
+        LOOKUP_RANDOM: begin
+          start = random.chance(lookup_percent);
+          request_leaf = random.below(LEAVES);
+          if (lookup_parity >= 0)
+            request_leaf = (request_leaf & ~1) | lookup_parity;
+        end
+        LOOKUP_ALL: begin
+          if (lookup_next < LEAVES) begin
+            start = 1;
+            request_leaf = lookup_next;
+            lookup_next++;
+          end
+        end
+        LOOKUP_RECENT: begin
+          start = random.chance(lookup_percent);
+          if (recent_leaves.size() > 0 && random.chance(60))
+            request_leaf = recent_leaves[random.below(recent_leaves.size())];
+          else
+            request_leaf = random.below(LEAVES);
+          if (lookup_parity >= 0)
+            request_leaf = (request_leaf & ~1) | lookup_parity;
+        end
+        default: ;
+      endcase
+      if (start) begin
+        request_active = 1;
+        case (random.below(8))
+          0: request_entropy = 16'h0000;
+          1: request_entropy = 16'hFFFF;
+          default: request_entropy = random.word32();
+        endcase
+        next_tag = (next_tag + 1) % 256;
+      end
+    end
+
+    steer_req_valid = request_active;
+    steer_req_leaf = request_leaf[8:0];
+    steer_req_entropy = request_entropy;
+    steer_req_tag = next_tag[7:0];
+    if (!request_active) begin
+      steer_req_leaf = random.word32();
+      steer_req_entropy = random.word32();
+    end
+
+    if (request_active && steer_req_ready === 1'b1 && core_phase >= CORE_READY) begin
+      item.tag = next_tag;
+      item.taken = now;
+      item.leaf = request_leaf;
+      lists.lookup(request_leaf, request_entropy, history.at(now).steer_en, item.path, item.hit);
+      responses.push_back(item);
+      lookups_taken++;
+      last_taken_leaf = request_leaf;
+      if (first_take < 0)
+        first_take = now;
+      request_active = 0;
+    end
+  endtask
+
+  // records
+  function automatic int profile_paths(int leaf, bit sparse);
+    if (sparse)
+      return leaf % 11;
+    return 4 + (leaf * 7) % 9;
+  endfunction
+
+  function automatic int profile_path(int leaf, int index);
+    return (leaf * 13 + index * 23) % PATHS;
+  endfunction
+
+  function automatic int profile_mark_percent(int leaf, int path);
+    if (leaf % 5 == 0)
+      return 0;
+    return ((leaf + path * 5) % 4) * 25 + 5;
+  endfunction
+
+  function automatic bit compute_guard(longint now);
+    int window;
+    for (int local_source = 0; local_source < LOCAL_SOURCES; local_source++)
+      guarded_local[local_source] = 0;
+    if (!schedule.known)
+      return 0;
+    window = int'((now - schedule.first_start - WINDOW_CYCLES - GUARD_AFTER) / WINDOW_CYCLES) - 1;
+    if (window < 0)
+      window = 0;
+    while (schedule.start(window) <= now + GUARD_BEFORE) begin
+      if (schedule.start(window) + WINDOW_CYCLES + GUARD_AFTER >= now) begin
+        if (rank_stopped && window > stop_after_window) begin
+          if (!ranking_paused)
+            return 0;
+        end else begin
+          if (!schedule.exact(window))
+            return 0;
+          guarded_local[window % LOCAL_SOURCES] = 1;
+        end
+      end
+      window++;
+    end
+    return 1;
+  endfunction
+
+  function automatic int pick_leaf(bit profiled, bit sparse);
+    int leaf;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      leaf = random.below(LEAVES);
+      if (!excluded_leaf[leaf] && !guarded_local[leaf % LOCAL_SOURCES] && (!profiled || profile_paths(leaf, sparse) > 0))
+        return leaf;
+    end
+    return -1;
+  endfunction
+
+  task automatic send_record(int lane, int leaf, int path, bit mark, longint now);
+    rec_valid[lane] = 1'b1;
+    rec_data[64 * lane +: 64] = {random.word32(), random.word32()};
+    rec_data[64 * lane +: 9] = leaf[8:0];
+    rec_data[64 * lane + 9 +: 6] = path[5:0];
+    rec_data[64 * lane + 15] = mark;
+    credits[lane]--;
+    records_accepted++;
+    if (span_start >= 0 && now >= span_start && now < span_end)
+      span_records++;
+    if (history.at(now).count_en)
+      counters.add_record(leaf, path, mark, now);
+  endtask
+
+  task automatic drive_records(longint now);
+    bit safe;
+    bit sparse;
+    int leaf;
+    int path;
+    int paths;
+    bit mark;
+
+    rec_valid = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      rec_data[64 * lane +: 64] = {random.word32(), random.word32()};
+    if (core_phase != CORE_RUNNING)
+      return;
+
+    while (directed.size() > 0 && directed[0].cycle < now) begin
+      fail($sformatf("bench: directed record for cycle %0d was not sent", directed[0].cycle));
+      void'(directed.pop_front());
+    end
+    while (directed.size() > 0 && directed[0].cycle == now) begin
+      if (credits[directed[0].lane] == 0)
+        fail($sformatf("bench: no credit on lane %0d for a directed record", directed[0].lane));
+      else
+        send_record(directed[0].lane, directed[0].leaf, directed[0].path, directed[0].mark, now);
+      void'(directed.pop_front());
+    end
+
+    if (traffic_mode == TRAFFIC_OFF)
+      return;
+    safe = compute_guard(now);
+    sparse = traffic_mode == TRAFFIC_SPARSE;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (credits[lane] == 0 || rec_valid[lane])
+        continue;
+      case (traffic_mode)
+        TRAFFIC_UNIFORM: begin
+          if (!safe)
+            continue;
+          leaf = pick_leaf(0, 0);
+          if (leaf < 0)
+            continue;
+          send_record(lane, leaf, random.below(PATHS), random.chance(25), now);
+        end
+        TRAFFIC_PROFILE, TRAFFIC_SPARSE: begin
+          if (!safe)
+            continue;
+          leaf = pick_leaf(1, sparse);
+          if (leaf < 0)
+            continue;
+          paths = profile_paths(leaf, sparse);
+          path = profile_path(leaf, random.below(paths));
+          mark = random.chance(profile_mark_percent(leaf, path));
+          send_record(lane, leaf, path, mark, now);
+        end
+        TRAFFIC_HOT: begin
+          counters.inexact[hot_leaf] = 1;
+          hot_records++;
+          send_record(lane, hot_leaf, hot_path, lane < 2, now);
+        end
+        TRAFFIC_QUEUE_FULL: begin
+          leaf = queue_leaves[queue_index % queue_leaves.size()];
+          queue_index++;
+          send_record(lane, leaf, 0, random.chance(50), now);
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic monitor_credits(longint now);
+    if (core_phase != CORE_RUNNING)
+      return;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rec_credit[lane] === 1'b1) begin
+        credits[lane]++;
+        if (credits[lane] > LANE_CREDITS)
+          fail($sformatf("lane %0d returned more credits than records", lane));
+      end
+      if (credits[lane] == 0)
+        starved_lane_cycles++;
+    end
+  endtask
+
+  // register file
+  always @(posedge axi_aclk) begin
+    sampled_awvalid <= axi_awvalid === 1'b1;
+    sampled_wvalid <= axi_wvalid === 1'b1;
+    sampled_arvalid <= axi_arvalid === 1'b1;
+    if (axi_aresetn === 1'b1) begin
+      axi_edges_since_rise <= axi_edges_since_rise + 1;
+      axi_edges_since_fall <= 0;
+    end else begin
+      axi_edges_since_fall <= axi_edges_since_fall + 1;
+      axi_edges_since_rise <= 0;
+    end
+  end
+
+  always @(negedge axi_aclk) begin
+    if (axi_monitor_on) begin
+      if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
+        fail("AXI control output unknown");
+      if (axi_awready !== axi_wready)
+        fail("axi_awready and axi_wready differ");
+      if (((axi_aresetn !== 1'b1 && axi_edges_since_fall >= 2) || (axi_aresetn === 1'b1 && axi_edges_since_rise <= 1))
+          && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+        fail("AXI port active while the AXI domain is in reset");
+      if (axi_awready === 1'b1 && !(sampled_awvalid && sampled_wvalid))
+        fail("axi_awready without a write request");
+      if (axi_arready === 1'b1 && !sampled_arvalid)
+        fail("axi_arready without a read request");
+    end
+  end
+
+  task automatic axi_write(input bit [7:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                           output bit [1:0] response, output longint done_edge);
+    int waited;
+    while (write_busy)
+      @(negedge axi_aclk);
+    write_busy = 1;
+    @(negedge axi_aclk);
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    waited = 0;
+    do begin
+      @(negedge axi_aclk);
+      waited++;
+    end while (!(axi_awready === 1'b1 && axi_wready === 1'b1) && waited < AXI_TIMEOUT);
+    done_edge = edge_count + 2;
+    if (waited >= AXI_TIMEOUT) begin
+      fail($sformatf("write to %h not accepted", address));
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      response = 2'b11;
+      write_busy = 0;
+      return;
+    end
+    @(negedge axi_aclk);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_awaddr = axi_random.word32();
+    axi_wdata = axi_random.word32();
+    if (axi_awready !== 1'b0)
+      fail("axi_awready high for more than one cycle");
+    if (axi_bvalid !== 1'b1)
+      fail("axi_bvalid not one cycle after the write handshake");
+    waited = 0;
+    while (axi_bvalid !== 1'b1 && waited < AXI_TIMEOUT) begin
+      @(negedge axi_aclk);
+      waited++;
+    end
+    response = axi_bresp;
+    repeat (axi_random.below(3)) begin
+      @(negedge axi_aclk);
+      if (axi_bvalid !== 1'b1 || axi_bresp !== response)
+        fail("axi_bvalid or axi_bresp changed before axi_bready");
+    end
+    axi_bready = 1'b1;
+    @(negedge axi_aclk);
+    axi_bready = 1'b0;
+    if (axi_bvalid !== 1'b0)
+      fail("axi_bvalid still high after axi_bready");
+    write_busy = 0;
+  endtask
+
+  task automatic axi_read(input bit [7:0] address, output bit [31:0] data, output bit [1:0] response,
+                          output longint done_edge);
+    int waited;
+    while (read_busy)
+      @(negedge axi_aclk);
+    read_busy = 1;
+    @(negedge axi_aclk);
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    waited = 0;
+    do begin
+      @(negedge axi_aclk);
+      waited++;
+    end while (axi_arready !== 1'b1 && waited < AXI_TIMEOUT);
+    done_edge = edge_count + 2;
+    if (waited >= AXI_TIMEOUT) begin
+      fail($sformatf("read of %h not accepted", address));
+      axi_arvalid = 1'b0;
+      data = '0;
+      response = 2'b11;
+      read_busy = 0;
+      return;
+    end
+    @(negedge axi_aclk);
+    axi_arvalid = 1'b0;
+    axi_araddr = axi_random.word32();
+    if (axi_arready !== 1'b0)
+      fail("axi_arready high for more than one cycle");
+    if (axi_rvalid !== 1'b1)
+      fail("axi_rvalid not one cycle after the read handshake");
+    waited = 0;
+    while (axi_rvalid !== 1'b1 && waited < AXI_TIMEOUT) begin
+      @(negedge axi_aclk);
+      waited++;
+    end
+    data = axi_rdata;
+    response = axi_rresp;
+    if ($isunknown({axi_rdata, axi_rresp}))
+      fail($sformatf("read of %h returned unknown bits %h", address, axi_rdata));
+    repeat (axi_random.below(3)) begin
+      @(negedge axi_aclk);
+      if (axi_rvalid !== 1'b1 || axi_rdata !== data || axi_rresp !== response)
+        fail("axi_rvalid or read data changed before axi_rready");
+    end
+    axi_rready = 1'b1;
+    @(negedge axi_aclk);
+    axi_rready = 1'b0;
+    if (axi_rvalid !== 1'b0)
+      fail("axi_rvalid still high after axi_rready");
+    read_busy = 0;
+  endtask
+
+  // address without data, or data without address, is never taken
+  task automatic split_write(bit [7:0] address, bit [31:0] data, bit address_first);
+    int waited;
+    longint done_edge;
+    bit [1:0] expected;
+    @(negedge axi_aclk);
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    if (address_first)
+      axi_awvalid = 1'b1;
+    else
+      axi_wvalid = 1'b1;
+    repeat (6) begin
+      @(negedge axi_aclk);
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0)
+        fail("write taken with only one of axi_awvalid and axi_wvalid");
+    end
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge axi_aclk);
+      waited++;
+    end while (axi_awready !== 1'b1 && waited < AXI_TIMEOUT);
+    done_edge = edge_count + 2;
+    @(negedge axi_aclk);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (axi_bvalid !== 1'b1)
+      fail("axi_bvalid not one cycle after the write handshake");
+    expected = registers.write(address, data, 4'hF);
+    if (axi_bresp !== expected)
+      fail($sformatf("write to %h answered %b, expected %b", address, axi_bresp, expected));
+    history.push(registers.snapshot(done_edge + 2));
+    axi_bready = 1'b1;
+    @(negedge axi_aclk);
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic write_register(bit [7:0] address, bit [31:0] data, bit [3:0] strobe, output longint done_edge);
+    bit [1:0] response;
+    bit [1:0] expected;
+    axi_write(address, data, strobe, response, done_edge);
+    expected = registers.write(address, data, strobe);
+    if (response !== expected)
+      fail($sformatf("write to %h answered %b, expected %b", address, response, expected));
+    history.push(registers.snapshot(done_edge + 2));
+  endtask
+
+  function automatic int messages_through(longint clock_edge);
+    int count;
+    count = 0;
+    foreach (message_edges[index]) begin
+      if (message_edges[index] <= clock_edge)
+        count++;
+    end
+    return count;
+  endfunction
+
+  task automatic check_register(bit [7:0] address);
+    bit [31:0] data;
+    bit [1:0] response;
+    longint clock_edge;
+    int low;
+    int high;
+    bit [31:0] expected;
+
+    axi_read(address, data, response, clock_edge);
+    if (!pfr_register_model::mapped(address)) begin
+      if (response !== 2'b10 || data !== 32'd0)
+        fail($sformatf("read of unmapped %h gave %h response %b, expected 0 and SLVERR", address, data, response));
+      return;
+    end
+    if (response !== 2'b00)
+      fail($sformatf("read of %h answered %b", address, response));
+    case (address)
+      ADDRESS_STATUS: begin
+        if (data[31:9] !== 23'd0)
+          fail($sformatf("STATUS reserved bits set: %h", data));
+        if (clock_edge >= reset_asserted + 8 && (core_phase == CORE_RESET || (core_phase == CORE_SWEEP && clock_edge < reset_released + 200))) begin
+          if (data[3:0] !== 4'h0 || data[8] !== 1'b0)
+            fail($sformatf("STATUS shows sweep done during the core reset or sweep: %h", data));
+        end
+        if (core_phase == CORE_RUNNING && clock_edge >= first_credit + 8) begin
+          if (data[3:0] !== 4'hF || data[8] !== 1'b1)
+            fail($sformatf("STATUS sweep bits not all set after the sweep: %h", data));
+        end
+        if (!overflow_free && clock_edge >= reset_asserted + 8 && data[7:4] !== overflow_expected[3:0])
+          fail($sformatf("STATUS overflow bits %b, expected %b", data[7:4], overflow_expected[3:0]));
+      end
+      ADDRESS_MSG_COUNT: begin
+        if (data[31:16] !== 16'd0)
+          fail($sformatf("MSG_COUNT reserved bits set: %h", data));
+        if (clock_edge >= reset_asserted + 8) begin
+          low = messages_through(clock_edge - 8) % 65536;
+          high = messages_through(clock_edge) % 65536;
+          if (int'(data[15:0]) < low || int'(data[15:0]) > high)
+            fail($sformatf("MSG_COUNT %0d outside %0d..%0d messages sent", data[15:0], low, high));
+        end
+      end
+      default: begin
+        expected = registers.value(address);
+        if (data !== expected)
+          fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+      end
+    endcase
+  endtask
+
+  task automatic check_all_registers();
+    check_register(ADDRESS_CTRL);
+    check_register(ADDRESS_WINDOW);
+    check_register(ADDRESS_THRESH);
+    check_register(ADDRESS_STATUS);
+    check_register(ADDRESS_MSG_COUNT);
+  endtask
+
+  // run helpers
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(cycle_done);
+  endtask
+
+  task automatic wait_until(longint cycle);
+    while (cycle_number < cycle)
+      @(cycle_done);
+  endtask
+
+  task automatic clear_epoch();
+    for (int lane = 0; lane < LANES; lane++)
+      credits[lane] = 0;
+    store_enabled = 0;
+    responses.delete();
+    directed.delete();
+    message_edges.delete();
+    counters.clear(0);
+    lists.clear();
+    schedule.forget();
+    next_window = 0;
+    next_partition = 0;
+    rank_stopped = 0;
+    ranking_paused = 0;
+    first_take = -1;
+    fb_previous_valid = 0;
+    fb_previous_ready = 0;
+  endtask
+
+  task automatic idle_inputs();
+    rec_valid = '0;
+    rec_data = '0;
+    rl_valid = 1'b0;
+    rl_data = '0;
+    fb_ready = 1'b1;
+    steer_req_valid = 1'b0;
+    steer_req_leaf = '0;
+    steer_req_entropy = '0;
+    steer_req_tag = '0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  endtask
+
+  // both resets low together, then the AXI domain alone leaves reset
+  task automatic power_up_axi(bit first);
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    axi_monitor_on = 0;
+    axi_clock_check = 0;
+    core_phase = CORE_RESET;
+    reset_asserted = edge_count + 1;
+    clear_epoch();
+    registers.reset();
+    history.restart(registers.snapshot(0));
+    power_hold = first;
+    power_hold_from = cycle_number;
+    clock_running = 1;
+    wait_cycles(16);
+    power_hold = 0;
+    axi_aresetn = 1'b1;
+    axi_monitor_on = 1;
+    wait_cycles(8);
+    axi_clock_check = 1;
+  endtask
+
+  task automatic release_core();
+    rst_n = 1'b1;
+    reset_released = cycle_number;
+    core_phase = CORE_SWEEP;
+  endtask
+
+  task automatic wait_running();
+    longint limit;
+    limit = cycle_number + SWEEP_CYCLES + 200;
+    while (core_phase != CORE_RUNNING && cycle_number < limit)
+      wait_cycles(1);
+    if (core_phase != CORE_RUNNING) begin
+      fail("no first credit within 456 cycles of the core reset");
+      report_and_finish();
+    end
+  endtask
+
+  task automatic power_up(bit first = 1);
+    power_up_axi(first);
+    release_core();
+    wait_running();
+  endtask
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    reset_asserted = cycle_number;
+    core_phase = CORE_RESET;
+    clear_epoch();
+  endtask
+
+  task automatic stop_activity();
+    traffic_mode = TRAFFIC_OFF;
+    list_mode = LIST_OFF;
+    lookup_mode = LOOKUP_OFF;
+  endtask
+
+  task automatic drain(int quiet);
+    longint limit;
+    bit full;
+    stop_activity();
+    limit = cycle_number + 3000;
+    do begin
+      wait_cycles(1);
+      full = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (credits[lane] != LANE_CREDITS)
+          full = 0;
+      end
+    end while ((!full || request_active || responses.size() > 0 || directed.size() > 0) && cycle_number < limit);
+    if (!full)
+      fail("credits not all returned after the traffic stopped");
+    if (request_active || responses.size() > 0)
+      fail("lookups still open after the traffic stopped");
+    wait_cycles(quiet);
+  endtask
+
+  // every window that started long enough ago must have delivered its four messages
+  task automatic expect_windows_through(longint clock_edge);
+    int last;
+    if (!schedule.known)
+      return;
+    last = int'((clock_edge - 128 - schedule.first_start) / WINDOW_CYCLES);
+    if (last >= 0 && schedule.exact(last) && next_window <= last)
+      fail($sformatf("feedback stopped: window %0d partition %0d not received by cycle %0d", next_window, next_partition, clock_edge));
+  endtask
+
+  task automatic wait_mid_window(int window);
+    if (cycle_number > schedule.start(window))
+      fail($sformatf("bench: window %0d began before the step planned for it", window));
+    wait_until(schedule.start(window) + 2);
+  endtask
+
+  task automatic check_mid_window(int window, longint done_edge);
+    if (done_edge + 2 <= schedule.start(window) + 2 || done_edge + 2 >= schedule.start(window + 1) - 2)
+      fail($sformatf("bench: register change at clock_edge %0d is not inside window %0d", done_edge + 2, window));
+  endtask
+
+  task automatic timed_write(int window, bit [7:0] address, bit [31:0] data, bit [3:0] strobe);
+    longint done_edge;
+    wait_mid_window(window);
+    write_register(address, data, strobe, done_edge);
+    check_mid_window(window, done_edge);
+  endtask
+
+  // pause records and lookups around a CTRL change, whose effect on work in flight is free
+  task automatic quiet_ctrl_write(bit [2:0] value);
+    int saved_traffic;
+    int saved_lookups;
+    longint done_edge;
+    longint limit;
+    saved_traffic = traffic_mode;
+    saved_lookups = lookup_mode;
+    traffic_mode = TRAFFIC_OFF;
+    lookup_mode = LOOKUP_OFF;
+    wait_cycles(24);
+    limit = cycle_number + 400;
+    while ((request_active || responses.size() > 0) && cycle_number < limit)
+      wait_cycles(1);
+    write_register(ADDRESS_CTRL, {29'd0, value}, 4'hF, done_edge);
+    wait_until(done_edge + 4);
+    traffic_mode = saved_traffic;
+    lookup_mode = saved_lookups;
+  endtask
+
+  task automatic report_and_finish();
+    $display("records accepted %0d, exact lists %0d (paths listed %0d), property-checked lists %0d, ambiguous records %0d",
+             records_accepted, exact_lists, listed_paths, inexact_lists, counters.ambiguous_records);
+    $display("lookups %0d, responses checked %0d, delayed %0d (longest %0d cycles), steer_req_ready low %0d cycles",
+             lookups_taken, responses_checked, waits_seen, longest_wait, ready_low_cycles);
+    $display("lookups whose leaf got a newer list before the response: %0d", later_list_lookups);
+    if (latency_min >= 0)
+      $display("window start to message: %0d..%0d cycles", latency_min, latency_max);
+    $display("FIGURE cycles %0d", cycle_number);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    real records_per_cycle;
+    real interval;
+    real worst_interval;
+    power_up();
+    traffic_mode = TRAFFIC_UNIFORM;
+    lookup_mode = LOOKUP_RANDOM;
+    lookup_percent = 50;
+    list_mode = LIST_RANDOM;
+    list_percent = 25;
+    span_start = first_credit + 32;
+    span_end = schedule.start(PASS_WINDOWS + 8);
+    wait_until(schedule.start(40));
+    check_all_registers();
+    wait_until(span_end);
+    drain(16);
+    wait_cycles(WINDOW_CYCLES * 4 + 64);
+    expect_windows_through(cycle_number);
+    check_all_registers();
+
+    records_per_cycle = real'(span_records) / real'(span_end - span_start);
+    worst_interval = 0.0;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      if (partition_messages[partition] < 2) begin
+        fail($sformatf("partition %0d sent fewer than two lists in the measured span", partition));
+        continue;
+      end
+      interval = real'(partition_last[partition] - partition_first[partition]) / real'(partition_messages[partition] - 1);
+      if (interval > worst_interval)
+        worst_interval = interval;
+    end
+    if (next_window < PASS_WINDOWS + 1)
+      fail($sformatf("workload ended before a full ranking pass (%0d windows)", next_window));
+    $display("measured span %0d..%0d: %0d records", span_start, span_end, span_records);
+    $display("FIGURE records_per_cycle %.3f", records_per_cycle);
+    $display("FIGURE list_interval_cycles %.3f", worst_interval);
+    $display("FIGURE counter_banks %0d", NUM_BANKS);
+  endtask
+
+  task automatic axi_background(longint end_cycle);
+    longint done_edge;
+    background_done = 0;
+    while (cycle_number < end_cycle) begin
+      check_all_registers();
+      check_register(8'h14);
+      write_register(ADDRESS_WINDOW, 32'd0, 4'hF, done_edge);
+    end
+    background_done = 1;
+  endtask
+
+  task automatic run_reset_core();
+    longint done_edge;
+    power_up_axi(1);
+    write_register(ADDRESS_THRESH, {16'd2, 16'd200}, 4'hF, done_edge);
+    release_core();
+    wait_running();
+    traffic_mode = TRAFFIC_PROFILE;
+    lookup_mode = LOOKUP_RANDOM;
+    lookup_percent = 30;
+    list_mode = LIST_RANDOM;
+    list_percent = 20;
+    wait_until(schedule.start(36) + 5);
+
+    // the register file keeps working across the core reset and its sweep
+    fork
+      axi_background(cycle_number + SWEEP_CYCLES + 120);
+    join_none
+    lookup_percent = 100;
+    assert_core_reset();
+    wait_cycles(20);
+    release_core();
+    wait_running();
+    if (first_take != ready_cycle)
+      fail($sformatf("first lookup after the core reset taken at %0d, steer_req_ready rose at %0d", first_take, ready_cycle));
+    lookup_percent = 30;
+    while (!background_done)
+      wait_cycles(1);
+    wait_until(schedule.start(36));
+    check_all_registers();
+    drain(16);
+    wait_cycles(WINDOW_CYCLES * 4 + 64);
+    expect_windows_through(cycle_number);
+  endtask
+
+  task automatic run_reset_axi();
+    longint done_edge;
+    longint fall;
+    bit [31:0] data;
+    bit [1:0] response;
+    int rise_edges;
+
+    power_up_axi(1);
+    write_register(ADDRESS_THRESH, {16'd2, 16'd180}, 4'hF, done_edge);
+    release_core();
+    wait_running();
+    fb_mode = 2;
+    traffic_mode = TRAFFIC_PROFILE;
+    lookup_mode = LOOKUP_RANDOM;
+    lookup_percent = 30;
+    list_mode = LIST_RANDOM;
+    list_percent = 20;
+    wait_until(schedule.start(30));
+    check_all_registers();
+
+    // the defaults reach the core within 12 cycles, so no window starts in doubt
+    wait_until(schedule.start(31) + 2);
+    axi_aresetn = 1'b0;
+    fall = cycle_number;
+    registers.reset();
+    history.push(registers.snapshot(fall + 12));
+    wait_cycles(12);
+
+    // a write and a read wait at the port while the reset ends
+    fork
+      begin
+        @(negedge axi_aclk);
+        axi_awvalid = 1'b1;
+        axi_awaddr = ADDRESS_WINDOW;
+        axi_wvalid = 1'b1;
+        axi_wdata = 32'd3;
+        axi_wstrb = 4'hF;
+        axi_arvalid = 1'b1;
+        axi_araddr = ADDRESS_THRESH;
+      end
+    join
+    axi_aresetn = 1'b1;
+    rise_edges = 0;
+    fork
+      begin
+        int waited;
+        waited = 0;
+        do begin
+          @(negedge axi_aclk);
+          waited++;
+        end while (axi_awready !== 1'b1 && waited < AXI_TIMEOUT);
+        done_edge = edge_count + 2;
+        if (axi_edges_since_rise > 4)
+          fail($sformatf("write held across the AXI reset accepted %0d edges after it ended", axi_edges_since_rise));
+        void'(registers.write(ADDRESS_WINDOW, 32'd3, 4'hF));
+        history.push(registers.snapshot(done_edge + 2));
+        @(negedge axi_aclk);
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        if (axi_bvalid !== 1'b1 || axi_bresp !== 2'b00)
+          fail("write held across the AXI reset got no OKAY response");
+        axi_bready = 1'b1;
+        @(negedge axi_aclk);
+        axi_bready = 1'b0;
+      end
+      begin
+        int waited;
+        waited = 0;
+        do begin
+          @(negedge axi_aclk);
+          waited++;
+        end while (axi_arready !== 1'b1 && waited < AXI_TIMEOUT);
+        if (axi_edges_since_rise > 4)
+          fail($sformatf("read held across the AXI reset accepted %0d edges after it ended", axi_edges_since_rise));
+        @(negedge axi_aclk);
+        axi_arvalid = 1'b0;
+        if (axi_rvalid !== 1'b1 || axi_rdata !== 32'h0001_0100 || axi_rresp !== 2'b00)
+          fail($sformatf("THRESH read after the AXI reset gave %h, expected the default 00010100", axi_rdata));
+        axi_rready = 1'b1;
+        @(negedge axi_aclk);
+        axi_rready = 1'b0;
+      end
+    join
+    check_all_registers();
+    wait_until(schedule.start(64));
+    check_all_registers();
+    drain(16);
+    wait_cycles(WINDOW_CYCLES * 4 + 64);
+    expect_windows_through(cycle_number);
+  endtask
+
+  task automatic wait_lookups_done();
+    longint limit;
+    limit = cycle_number + 2000;
+    while ((request_active || responses.size() > 0 || (lookup_mode == LOOKUP_ALL && lookup_next < LEAVES))
+           && cycle_number < limit)
+      wait_cycles(1);
+    if (request_active || responses.size() > 0)
+      fail("lookups did not finish");
+  endtask
+
+  task automatic lookup_every_leaf();
+    lookup_next = 0;
+    lookup_mode = LOOKUP_ALL;
+    wait_lookups_done();
+    lookup_mode = LOOKUP_OFF;
+  endtask
+
+  task automatic run_steering();
+    longint phase_waits;
+    longint phase_low;
+
+    // a lookup waits at the port through the reset, and lists arrive during the sweep
+    power_up_axi(1);
+    lookup_mode = LOOKUP_RANDOM;
+    lookup_percent = 100;
+    list_mode = LIST_EVERY;
+    release_core();
+    wait_running();
+    if (first_take != ready_cycle)
+      fail($sformatf("first lookup taken at %0d, steer_req_ready rose at %0d", first_take, ready_cycle));
+    wait_until(ready_cycle + 16);
+    list_mode = LIST_OFF;
+    lookup_mode = LOOKUP_OFF;
+    wait_lookups_done();
+
+    // every leaf: lists kept from the rise of steer_req_ready on, the rest empty
+    phase_waits = waits_seen;
+    lookup_every_leaf();
+    if (waits_seen != phase_waits)
+      fail("a lookup waited with no received lists");
+
+    // back-to-back lists and lookups on one macro
+    list_parity = 0;
+    list_mode = LIST_BURSTS;
+    lookup_parity = 0;
+    lookup_percent = 100;
+    lookup_mode = LOOKUP_RECENT;
+    wait_cycles(400);
+    stop_activity();
+    wait_lookups_done();
+    if (waits_seen == phase_waits)
+      fail("no lookup waited for a list on its macro");
+
+    // lists on the other macro never delay a lookup
+    phase_waits = waits_seen;
+    phase_low = ready_low_cycles;
+    list_parity = 1;
+    list_mode = LIST_BURSTS;
+    lookup_parity = 0;
+    lookup_mode = LOOKUP_RECENT;
+    wait_cycles(300);
+    stop_activity();
+    wait_lookups_done();
+    if (waits_seen != phase_waits || ready_low_cycles != phase_low)
+      fail($sformatf("lists for odd leaves delayed even lookups (%0d waits, %0d cycles not ready)",
+                     waits_seen - phase_waits, ready_low_cycles - phase_low));
+
+    // a list that arrives after a lookup was taken is seen only by later lookups
+    phase_waits = later_list_lookups;
+    list_percent = 60;
+    list_mode = LIST_CHASE;
+    lookup_percent = 100;
+    lookup_mode = LOOKUP_RECENT;
+    wait_cycles(200);
+    stop_activity();
+    wait_lookups_done();
+    if (later_list_lookups - phase_waits < 20)
+      fail($sformatf("only %0d lookups met a newer list of their leaf", later_list_lookups - phase_waits));
+
+    // fill both macros, check every leaf, then clear them with a core reset
+    list_parity = -1;
+    lookup_parity = -1;
+    list_sequence = 0;
+    list_mode = LIST_FILL;
+    lookup_mode = LOOKUP_RECENT;
+    lookup_percent = 50;
+    wait_cycles(LEAVES);
+    stop_activity();
+    wait_lookups_done();
+    lookup_every_leaf();
+
+    lookup_mode = LOOKUP_RANDOM;
+    lookup_percent = 100;
+    assert_core_reset();
+    wait_cycles(20);
+    release_core();
+    wait_running();
+    if (first_take != ready_cycle)
+      fail($sformatf("first lookup after the core reset taken at %0d, steer_req_ready rose at %0d", first_take, ready_cycle));
+    lookup_mode = LOOKUP_OFF;
+    wait_lookups_done();
+    lookup_every_leaf();
+    check_all_registers();
+    drain(16);
+  endtask
+
+  task automatic run_backpressure();
+    longint fall;
+    power_up();
+    overflow_free = 1;
+    hot_path = 5;
+    hot_leaf = (18 + 100) % LOCAL_SOURCES;
+    excluded_leaf[hot_leaf] = 1;
+    traffic_mode = TRAFFIC_UNIFORM;
+    lookup_mode = LOOKUP_RANDOM;
+    lookup_percent = 20;
+    wait_until(schedule.start(18));
+
+    // egress holds every message while one source and path take every lane
+    fb_mode = 0;
+    fall = cycle_number;
+    schedule.lose(fall);
+    traffic_mode = TRAFFIC_HOT;
+    wait_cycles(200);
+    check_register(ADDRESS_MSG_COUNT);
+    wait_until(fall + 10000);
+    check_register(ADDRESS_MSG_COUNT);
+    check_register(ADDRESS_STATUS);
+    wait_until(fall + 20000);
+    $display("hot records accepted during the stall: %0d", hot_records);
+    if (hot_records <= COUNT_LIMIT + 1 + 1000)
+      fail($sformatf("only %0d hot records in 20,000 cycles, so the overflow rule was not reached", hot_records));
+
+    fb_mode = 1;
+    traffic_mode = TRAFFIC_OFF;
+    lookup_mode = LOOKUP_OFF;
+    hot_check_armed = 1;
+    while (hot_lists_checked == 0 && cycle_number < fall + 20000 + 4000)
+      wait_cycles(1);
+    if (hot_lists_checked == 0)
+      fail("the hot source was not ranked after egress resumed");
+    overflow_free = 0;
+    overflow_expected = 1 << (hot_leaf / LOCAL_SOURCES);
+    check_register(ADDRESS_STATUS);
+    drain(16);
+    wait_cycles(WINDOW_CYCLES * 8);
+    check_register(ADDRESS_MSG_COUNT);
+  endtask
+
+  task automatic run_registers();
+    longint done_edge;
+    bit [31:0] data;
+    bit [1:0] response;
+
+    // access rules in the AXI domain while the core is still in reset
+    power_up_axi(1);
+    check_all_registers();
+    check_register(8'h14);
+    check_register(8'h40);
+    check_register(8'hFC);
+    write_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 4'hF, done_edge);
+    write_register(ADDRESS_MSG_COUNT, 32'hFFFF_FFFF, 4'hF, done_edge);
+    write_register(8'h20, 32'hFFFF_FFFF, 4'hF, done_edge);
+    write_register(ADDRESS_THRESH, 32'hFFFF_FFFF, 4'h0, done_edge);
+    write_register(ADDRESS_THRESH, 32'h0005_00C8, 4'h1, done_edge);
+    check_register(ADDRESS_THRESH);
+    write_register(ADDRESS_THRESH, 32'hFF07_FF00, 4'hA, done_edge);
+    check_register(ADDRESS_THRESH);
+    write_register(ADDRESS_WINDOW, 32'hFFFF_FFFF, 4'hF, done_edge);
+    write_register(ADDRESS_CTRL, 32'hFFFF_FFF8, 4'hF, done_edge);
+    check_all_registers();
+    write_register(ADDRESS_THRESH, 32'h0001_0100, 4'hF, done_edge);
+    write_register(ADDRESS_WINDOW, 32'd0, 4'hF, done_edge);
+    write_register(ADDRESS_CTRL, 32'd7, 4'hF, done_edge);
+    check_all_registers();
+    split_write(ADDRESS_WINDOW, 32'd5, 1);
+    split_write(ADDRESS_WINDOW, 32'd0, 0);
+    fork
+      write_register(ADDRESS_THRESH, {16'd1, 16'd255}, 4'hF, done_edge);
+      check_register(ADDRESS_CTRL);
+    join
+    write_register(ADDRESS_THRESH, 32'h0001_0100, 4'hF, done_edge);
+    check_all_registers();
+
+    release_core();
+    wait_running();
+    traffic_mode = TRAFFIC_PROFILE;
+    lookup_mode = LOOKUP_RECENT;
+    lookup_percent = 30;
+    list_mode = LIST_RANDOM;
+    list_percent = 20;
+
+    // thresholds, in full and by one byte strobe
+    timed_write(20, ADDRESS_THRESH, {16'd3, 16'd150}, 4'hF);
+    check_register(ADDRESS_THRESH);
+    timed_write(40, ADDRESS_THRESH, 32'h0002_0000, 4'h4);
+    check_register(ADDRESS_THRESH);
+
+    // one pass without halving between halving passes
+    timed_write(50, ADDRESS_WINDOW, 32'd1, 4'hF);
+    check_register(ADDRESS_WINDOW);
+
+    // counting and steering off and on again
+    wait_mid_window(60);
+    quiet_ctrl_write(3'b110);
+    wait_cycles(150);
+    quiet_ctrl_write(3'b111);
+    quiet_ctrl_write(3'b011);
+    wait_cycles(150);
+    quiet_ctrl_write(3'b111);
+    check_register(ADDRESS_CTRL);
+
+    timed_write(PASS_WINDOWS + 80, ADDRESS_THRESH, {16'd1, 16'd256}, 4'hF);
+
+    // the rankers stop after the window in progress and resume at the next one
+    wait_mid_window(2 * PASS_WINDOWS + 24);
+    write_register(ADDRESS_CTRL, 32'b101, 4'hF, done_edge);
+    check_mid_window(2 * PASS_WINDOWS + 24, done_edge);
+    stop_after_window = 2 * PASS_WINDOWS + 24;
+    rank_stopped = 1;
+    ranking_paused = 1;
+    schedule.lose(done_edge + 2);
+    wait_cycles(200);
+    traffic_mode = TRAFFIC_OFF;
+    wait_cycles(GUARD_BEFORE + 8);
+    write_register(ADDRESS_CTRL, 32'b111, 4'hF, done_edge);
+    schedule.restart_floor = done_edge + 2;
+    rank_stopped = 0;
+    ranking_paused = 0;
+    while (next_window <= stop_after_window + 6 && cycle_number < done_edge + WINDOW_CYCLES * 12 + 200)
+      wait_cycles(1);
+    if (next_window <= stop_after_window + 6)
+      fail("rankers did not resume after rank_en returned to 1");
+    check_all_registers();
+    drain(16);
+  endtask
+
+  task automatic run_queue_full();
+    int start_window;
+    longint limit;
+    bit full;
+    power_up();
+    fb_mode = 2;
+    traffic_mode = TRAFFIC_UNIFORM;
+    wait_until(schedule.start(10));
+    traffic_mode = TRAFFIC_OFF;
+    wait_cycles(GUARD_BEFORE + 8);
+
+    // every lane sends path 0 of partition 0 sources, so bank 0 of partition 0 fills
+    start_window = int'((cycle_number - schedule.first_start) / WINDOW_CYCLES) + 1;
+    queue_leaves.delete();
+    for (int index = 0; index < 32; index++)
+      queue_leaves.push_back((start_window + 64 + index) % LOCAL_SOURCES);
+    starved_lane_cycles = 0;
+    traffic_mode = TRAFFIC_QUEUE_FULL;
+    wait_cycles(256);
+    traffic_mode = TRAFFIC_OFF;
+    $display("queue-full burst: %0d lane cycles without credit", starved_lane_cycles);
+    if (starved_lane_cycles < 64)
+      fail("credits were never withheld, so the bank queue did not fill");
+    limit = cycle_number + 3000;
+    do begin
+      wait_cycles(1);
+      full = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (credits[lane] != LANE_CREDITS)
+          full = 0;
+      end
+    end while (!full && cycle_number < limit);
+    wait_cycles(200);
+    if (cycle_number > schedule.start(start_window + 64) - GUARD_BEFORE)
+      fail("bench: the queue-full burst had not drained before its sources were ranked");
+
+    traffic_mode = TRAFFIC_UNIFORM;
+    wait_until(schedule.start(start_window + 64 + 40));
+    check_all_registers();
+    drain(16);
+    wait_cycles(WINDOW_CYCLES * 4 + 64);
+    expect_windows_through(cycle_number);
+  endtask
+
+  // a lone record at X-10 from its bank pair's first read edge X is counted, one at X-9 is not
+  task automatic latency_probe(int window, int partition, int counted_half, int missed_half);
+    int leaf;
+    int counted_path;
+    int missed_path;
+    directed_t item;
+    if (cycle_number > schedule.start(window) - GUARD_BEFORE - 24)
+      fail($sformatf("bench: probe of window %0d planned too late", window));
+    wait_until(schedule.start(window) - GUARD_BEFORE - 24);
+    traffic_mode = TRAFFIC_OFF;
+    leaf = partition * LOCAL_SOURCES + window % LOCAL_SOURCES;
+    counted_path = random.below(32) + 32 * counted_half;
+    do
+      missed_path = random.below(32) + 32 * missed_half;
+    while (missed_path % NUM_BANKS == counted_path % NUM_BANKS);
+    $display("latency probe, window %0d leaf %0d: path %0d at cycle X-10 and path %0d at X-9 of their bank pairs",
+             window, leaf, counted_path, missed_path);
+    item.leaf = leaf;
+    item.lane = 0;
+    item.path = counted_path;
+    item.mark = 1;
+    item.cycle = schedule.start(window) + pair_offset(counted_path) - 10;
+    directed.push_back(item);
+    item.lane = 1;
+    item.path = missed_path;
+    item.mark = 0;
+    item.cycle = schedule.start(window) + pair_offset(missed_path) - 9;
+    if (item.cycle < directed[0].cycle)
+      directed.push_front(item);
+    else
+      directed.push_back(item);
+    wait_until(schedule.start(window) + WINDOW_CYCLES + GUARD_AFTER);
+    traffic_mode = TRAFFIC_SPARSE;
+  endtask
+
+  task automatic run_ranking();
+    int probes [4];
+    power_up();
+    probes[0] = 40;
+    probes[1] = 48;
+    probes[2] = 90;
+    probes[3] = 98;
+    for (int index = 0; index < 4; index++) begin
+      for (int partition = 0; partition < PARTITIONS; partition++)
+        excluded_leaf[partition * LOCAL_SOURCES + probes[index] % LOCAL_SOURCES] = 1;
+    end
+    traffic_mode = TRAFFIC_SPARSE;
+    lookup_mode = LOOKUP_RANDOM;
+    lookup_percent = 10;
+    latency_probe(probes[0], 0, 0, 0);
+    latency_probe(probes[1], 1, 1, 1);
+
+    // a minimum total of 0 still leaves zero-total paths out, and a limit of 0 keeps only unmarked paths
+    timed_write(60, ADDRESS_THRESH, {16'd0, 16'd256}, 4'hF);
+    timed_write(70, ADDRESS_THRESH, {16'd4, 16'd96}, 4'hF);
+    timed_write(84, ADDRESS_THRESH, {16'd1, 16'd256}, 4'hF);
+    latency_probe(probes[2], 2, 0, 1);
+    latency_probe(probes[3], 3, 1, 0);
+    timed_write(100, ADDRESS_THRESH, {16'd0, 16'd0}, 4'hF);
+    timed_write(PASS_WINDOWS + 2, ADDRESS_THRESH, {16'd1, 16'd256}, 4'hF);
+    wait_until(schedule.start(PASS_WINDOWS + 12));
+    drain(16);
+    wait_cycles(WINDOW_CYCLES * 4 + 64);
+    expect_windows_through(cycle_number);
+  endtask
+
+  // scan: one shift period of five pulses, groups 0 to 4, from one load edge to the next
+  task automatic scan_period(bit change, real offset, bit value);
+    if (change) begin
+      fork
+        begin
+          #((1.0 + offset) * 1ns);
+          scan_en = value;
+        end
+      join_none
+    end
+    #(1ns);
+    for (int group = 0; group < 5; group++) begin
+      scan_clk = 1'b1;
+      #(1ns);
+      scan_clk = 1'b0;
+      scan_pulses++;
+      scan_in = {axi_random.word32(), axi_random.word32()};
+      if (group < 4)
+        #(1ns);
+    end
+  endtask
+
+  always @(scan_clk or clk) begin
+    #(20ps);
+    if (scan_observe) begin
+      if ($isunknown({rec_credit, fb_valid, steer_req_ready, steer_rsp_valid, axi_aclk, axi_awready, axi_wready,
+                      axi_bvalid, axi_arready, axi_rvalid, scan_out}))
+        fail($sformatf("output unknown in test mode: rec_credit %b fb_valid %b steer_req_ready %b steer_rsp_valid %b axi_aclk %b axi ready %b%b%b valid %b%b scan_out %h",
+                       rec_credit, fb_valid, steer_req_ready, steer_rsp_valid, axi_aclk, axi_awready, axi_wready,
+                       axi_arready, axi_bvalid, axi_rvalid, scan_out));
+      if (axi_aclk === 1'b1 && clk !== 1'b1 && scan_clk !== 1'b1)
+        fail("axi_aclk high while clk and scan_clk are low");
+    end
+  end
+
+  task automatic run_scan();
+    real fall_offsets [6];
+    fall_offsets[0] = -0.95;
+    fall_offsets[1] = 3.95;
+    fall_offsets[2] = 0.5;
+    fall_offsets[3] = 2.2;
+    fall_offsets[4] = -0.3;
+    fall_offsets[5] = 3.6;
+
+    power_up();
+    traffic_mode = TRAFFIC_PROFILE;
+    lookup_mode = LOOKUP_RANDOM;
+    lookup_percent = 30;
+    wait_cycles(150);
+    drain(32);
+
+    // stop the core clock low and enter shift
+    engine_enabled = 0;
+    axi_clock_check = 0;
+    axi_monitor_on = 0;
+    clock_running = 0;
+    #(3ns);
+    test_mode = 1'b1;
+    #(2ns);
+    scan_en = 1'b1;
+    scan_observe = 1;
+    #(2ns);
+    repeat (4)
+      scan_period(0, 0.0, 0);
+
+    for (int step = 0; step < 6; step++) begin
+      // a scan_en pulse wholly between a load and the next stable window is never sampled
+      fork
+        begin
+          #(4.8ns);
+          scan_en = 1'b1;
+        end
+      join_none
+      scan_period(1, -0.9, 0);
+      repeat (1 + step % 3)
+        scan_period(0, 0.0, 0);
+
+      // lower scan_en, let the sampled enable fall, then capture on clk
+      scan_period(1, fall_offsets[step], 0);
+      scan_period(0, 0.0, 0);
+      #(2ns);
+      repeat (1 + step % 2) begin
+        clk = 1'b1;
+        #(high_ps * 1ps);
+        clk = 1'b0;
+        #(low_ps * 1ps);
+      end
+      #(2ns);
+      scan_en = 1'b1;
+      #(1ns);
+      repeat (2)
+        scan_period(0, 0.0, 0);
+    end
+    $display("scan: %0d scan_clk pulses, 6 capture cycles", scan_pulses);
+
+    // back to functional mode, with both resets as at power-up
+    #(2ns);
+    scan_en = 1'b0;
+    #(2ns);
+    test_mode = 1'b0;
+    #(2ns);
+    scan_observe = 0;
+    engine_enabled = 1;
+    power_up(0);
+    traffic_mode = TRAFFIC_PROFILE;
+    lookup_mode = LOOKUP_RANDOM;
+    lookup_percent = 30;
+    list_mode = LIST_RANDOM;
+    list_percent = 20;
+    wait_until(schedule.start(24));
+    check_all_registers();
+    drain(16);
+    wait_cycles(WINDOW_CYCLES * 4 + 64);
+    expect_windows_through(cycle_number);
+  endtask
+
+  initial begin
+    int half;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    half = int'(period_ns * 1000.0);
+    high_ps = half / 2;
+    low_ps = half - high_ps;
+
+    random = new(seed);
+    axi_random = new(seed + 7919);
+    counters = new();
+    lists = new();
+    registers = new();
+    history = new();
+    schedule = new();
+    history.restart(registers.snapshot(0));
+    for (int lane = 0; lane < LANES; lane++)
+      credits[lane] = 0;
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      excluded_leaf[leaf] = 0;
+      list_seen[leaf] = -1;
+    end
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      partition_first[partition] = 0;
+      partition_last[partition] = 0;
+      partition_messages[partition] = 0;
+    end
+    idle_inputs();
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+
+    $display("test %s seed %0d period %0d ps banks %0d window %0d cycles", test_name, seed, half, NUM_BANKS, WINDOW_CYCLES);
+    case (test_name)
+      "workload": begin
+        cycle_limit = 2 * PASS_CYCLES + 2000;
+        run_workload();
+      end
+      "reset_core": begin
+        cycle_limit = 120 * WINDOW_CYCLES + 3000;
+        run_reset_core();
+      end
+      "reset_axi": begin
+        cycle_limit = 80 * WINDOW_CYCLES + 2000;
+        run_reset_axi();
+      end
+      "steering": begin
+        cycle_limit = 12000;
+        run_steering();
+      end
+      "backpressure": begin
+        cycle_limit = 30000;
+        run_backpressure();
+      end
+      "registers": begin
+        cycle_limit = 3 * PASS_CYCLES + 3000;
+        run_registers();
+      end
+      "queue_full": begin
+        cycle_limit = 160 * WINDOW_CYCLES + 4000;
+        run_queue_full();
+      end
+      "ranking": begin
+        cycle_limit = PASS_CYCLES + 40 * WINDOW_CYCLES + 2000;
+        run_ranking();
+      end
+      "scan": begin
+        cycle_limit = 60 * WINDOW_CYCLES + 3000;
+        run_scan();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    report_and_finish();
+  end
+
+  // time watchdog in case the clocks stop
+  initial begin
+    #(200us);
+    fail("time watchdog");
+    report_and_finish();
+  end
+
+endmodule
