@@ -277,8 +277,9 @@ the remaining edges in queue order. An update read cannot take edge X-2,
 X-1, X, X+1, X+2 or X+3 around a ranker read pair at X and X+1. So a record
 is counted in a ranking of its source if, without other traffic on its bank,
 it was presented in cycle X-10 or earlier, where X is the edge of the
-ranker's read of the record's word, and is not counted there if it was
-presented in cycle X-9 or later.
+ranker's first read of the record's bank in that window (word 2s at X, word
+2s+1 at X+1), and is not counted there if it was presented in cycle X-9 or
+later.
 
 Each bank has a queue of 8 updates. A cycle's merged updates move on only if
 every bank that they address has room for all of its updates of that cycle.
@@ -295,7 +296,7 @@ Each partition ranks one local source per window. A window is 16 cycles at
 pass being 128 windows, and run back to back from the end of the reset sweep
 as long as the list output has room. The first read edge of window *w*
 (pass w div 128, local source w mod 128) ends cycle C0 + 12 + 16w at 16 banks
-and C0 + 12 + 32w at 8 banks, where C0 is the first credit cycle, so long as
+and C0 + 28 + 32w at 8 banks, where C0 is the first credit cycle, so long as
 no window has waited for list output room. A window that waits delays every
 later window of that partition by the same number of cycles.
 
@@ -421,7 +422,8 @@ the top writes an empty list (length 0) into all 256 words of both list
 macros. This reset sweep takes 256 cycles. Received lists are discarded
 until it ends, and ``steer_req_ready`` rises when it ends, so the first rise
 of ``steer_req_ready`` after a core reset marks the cycle from which
-received lists are stored. The first credits follow (cycle C0).
+received lists are stored. The first credits follow (cycle C0), and a credit returned in cycle *t*
+can be spent from cycle t+1.
 
 A core reset alone leaves the AXI domain running: the register file keeps
 its values and takes transfers throughout. ``STATUS`` reads show the sweep

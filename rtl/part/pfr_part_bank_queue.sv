@@ -59,7 +59,7 @@ module pfr_part_bank_queue
 
     assign entry[place] = stored;
 
-    select_check: assert property (@(posedge clk) disable iff (rst)
+    select_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(placed[place] && !place_load));
   end
 
@@ -99,10 +99,10 @@ module pfr_part_bank_queue
 
   assign waiting = |held;
 
-  overflow_check: assert property (@(posedge clk) disable iff (rst)
+  overflow_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !write_commit || 5'(write_count) <= 5'(free));
 
-  underflow_check: assert property (@(posedge clk) disable iff (rst)
+  underflow_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read && !waiting));
 
 endmodule

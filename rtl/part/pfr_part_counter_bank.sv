@@ -181,7 +181,7 @@ module pfr_part_counter_bank
     .rdata(read_data)
   );
 
-  write_slot_check: assert property (@(posedge clk) disable iff (rst)
+  write_slot_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(op2_valid && (rank_read || sweep_write)));
 
 endmodule

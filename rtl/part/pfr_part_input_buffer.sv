@@ -98,7 +98,7 @@ module pfr_part_input_buffer
     end
   end
 
-  record_loss_check: assert property (@(posedge clk) disable iff (rst)
+  record_loss_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(push && !pop && count == 4'(INPUT_BUFFER_BEATS)));
 
 endmodule

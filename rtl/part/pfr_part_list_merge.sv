@@ -137,7 +137,7 @@ module pfr_part_list_merge
     result_fraction <= {pop_fraction, result_fraction[LIST_ENTRIES-1:1]};
   end
 
-  load_check: assert property (@(posedge clk) disable iff (rst)
+  load_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(load && (busy || result_valid)));
 
 endmodule

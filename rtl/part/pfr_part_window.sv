@@ -151,7 +151,7 @@ module pfr_part_window
     line_parity <= {line_parity[LINE_LENGTH-2:0], !parity};
   end
 
-  outstanding_check: assert property (@(posedge clk) disable iff (rst)
+  outstanding_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(list_taken && outstanding == 0 && !start));
 
 endmodule
