@@ -1,0 +1,173 @@
+module pfr_regfile
+  import pfr_pkg::*;
+(
+  input  logic        axi_clk,
+  input  logic        axi_reset,
+  input  logic        core_clk,
+
+  // AXI4-Lite slave
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [7:0]  axi_awaddr,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  input  logic [31:0] axi_wdata,
+  input  logic [3:0]  axi_wstrb,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  output logic [1:0]  axi_bresp,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  input  logic [7:0]  axi_araddr,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+
+  // status from the core
+  input  logic [3:0]  part_sweep_done,
+  input  logic [3:0]  part_overflow,
+  input  logic        list_sweep_done,
+  input  logic [15:0] message_count,
+
+  // configuration on the core clock
+  output logic        cfg_count_en,
+  output logic        cfg_rank_en,
+  output logic        cfg_steer_en,
+  output logic [3:0]  cfg_passes,
+  output logic [8:0]  cfg_max_fraction,
+  output logic [15:0] cfg_min_total
+);
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  logic [2:0] ctrl_q;
+  logic [3:0] passes_q;
+  logic [8:0] max_fraction_q;
+  logic [15:0] min_total_q;
+  logic [8:0] status_q;
+  logic [15:0] message_count_q;
+
+  logic write_ready_q;
+  logic read_ready_q;
+  logic write_fire;
+  logic read_fire;
+  logic write_mapped;
+  logic read_mapped;
+  logic [31:0] read_value;
+
+  // status copy on the core clock
+  always_ff @(posedge core_clk) begin
+    status_q <= {list_sweep_done, part_overflow, part_sweep_done};
+    message_count_q <= message_count;
+  end
+
+  // write channel
+  assign write_fire = write_ready_q & axi_awvalid & axi_wvalid;
+  assign write_mapped = (axi_awaddr == ADDR_CTRL) | (axi_awaddr == ADDR_WINDOW) | (axi_awaddr == ADDR_THRESH);
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      write_ready_q <= 1'b0;
+      axi_bvalid <= 1'b0;
+    end else begin
+      write_ready_q <= axi_awvalid & axi_wvalid & ~write_ready_q & ~axi_bvalid;
+      if (write_fire) begin
+        axi_bvalid <= 1'b1;
+      end else if (axi_bready) begin
+        axi_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (write_fire) begin
+      axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+    end
+  end
+
+  assign axi_awready = write_ready_q;
+  assign axi_wready = write_ready_q;
+
+  // writable registers
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      ctrl_q <= 3'b111;
+      passes_q <= 4'd0;
+      max_fraction_q <= 9'd256;
+      min_total_q <= 16'd1;
+    end else if (write_fire) begin
+      if (axi_awaddr == ADDR_CTRL && axi_wstrb[0]) begin
+        ctrl_q <= axi_wdata[2:0];
+      end
+      if (axi_awaddr == ADDR_WINDOW && axi_wstrb[0]) begin
+        passes_q <= axi_wdata[3:0];
+      end
+      if (axi_awaddr == ADDR_THRESH) begin
+        if (axi_wstrb[0]) begin
+          max_fraction_q[7:0] <= axi_wdata[7:0];
+        end
+        if (axi_wstrb[1]) begin
+          max_fraction_q[8] <= axi_wdata[8];
+        end
+        if (axi_wstrb[2]) begin
+          min_total_q[7:0] <= axi_wdata[23:16];
+        end
+        if (axi_wstrb[3]) begin
+          min_total_q[15:8] <= axi_wdata[31:24];
+        end
+      end
+    end
+  end
+
+  // read channel
+  assign read_fire = read_ready_q & axi_arvalid;
+
+  always_comb begin
+    read_mapped = 1'b1;
+    read_value = 32'd0;
+    case (axi_araddr)
+      ADDR_CTRL: read_value[2:0] = ctrl_q;
+      ADDR_WINDOW: read_value[3:0] = passes_q;
+      ADDR_THRESH: read_value = {min_total_q, 7'd0, max_fraction_q};
+      ADDR_STATUS: read_value[8:0] = status_q;
+      ADDR_MSG_COUNT: read_value[15:0] = message_count_q;
+      default: read_mapped = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      read_ready_q <= 1'b0;
+      axi_rvalid <= 1'b0;
+    end else begin
+      read_ready_q <= axi_arvalid & ~read_ready_q & ~axi_rvalid;
+      if (read_fire) begin
+        axi_rvalid <= 1'b1;
+      end else if (axi_rready) begin
+        axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (read_fire) begin
+      axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+      axi_rdata <= read_value;
+    end
+  end
+
+  assign axi_arready = read_ready_q;
+
+  // configuration copy on the core clock
+  always_ff @(posedge core_clk) begin
+    cfg_count_en <= ctrl_q[0];
+    cfg_rank_en <= ctrl_q[1];
+    cfg_steer_en <= ctrl_q[2];
+    cfg_passes <= passes_q;
+    cfg_max_fraction <= max_fraction_q;
+    cfg_min_total <= min_total_q;
+  end
+
+endmodule
