@@ -617,7 +617,9 @@ Test
 ----
 
 ``test_mode`` high selects test. The stagger ring, a one-hot ring of five
-flip-flops on ``scan_clk``, is cleared while ``test_mode`` is low. It gives
+flip-flops on ``scan_clk``, is held cleared while ``test_mode`` is low, as is
+the sampled scan enable, so group 0 takes the first ``scan_clk`` pulse after
+``test_mode`` rises. The ring gives
 shift group *g* (``u_partg`` for g = 0 to 3 and the top's own logic for
 g = 4) one ``scan_clk`` pulse in five, group *g* two nanoseconds after group
 g-1. The internal scan enable is ``test_mode`` and the sampled scan enable

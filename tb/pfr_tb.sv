@@ -1134,9 +1134,13 @@ module pfr_tb;
     axi_araddr = '0;
     axi_rready = 1'b0;
     scan_clk = 1'b0;
-    test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+
+    // a falling test_mode clears the stagger ring, also in two-state simulation
+    test_mode = 1'b1;
+    #(1ns);
+    test_mode = 1'b0;
   endtask
 
   // both resets low together, then the AXI domain alone leaves reset
