@@ -1,0 +1,45 @@
+set design_name pfr_part
+set netlist $::env(NETLIST)
+set sdc_func $::env(SDC)
+set block_lefs {}
+set block_libs {SS {} TT {} FF {}}
+
+# floorplan
+set core_rows 666
+set core_sites 3095
+set bank_pattern {bank\D{0,3}(\d+)}
+set bank_columns 4
+set bank_channel_width 29.16
+set macro_halo 2.0
+set min_row_width 1.08
+set pin_layer M5
+set pin_regions {
+  {rec_*}            0.30 0.46
+  {cfg_* rst}        0.46 0.495
+  {scan_* stat_*}    0.505 0.53
+  {list_*}           0.53 0.72
+}
+set centre_pins {clk}
+
+# power grid
+set supply_pin_layer M6
+set rail_width 0.018
+set strap_m5 {0.12 0.072 4.32 1.08}
+set strap_m6 {0.288 0.096 4.32 2.16}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.62
+
+# clock tree, out of the 120 ps that the core clock may spread across the hierarchy
+set clock_skew 40
+
+# scan
+set scan_enable_source {port scan_en}
+set scan_exclude_patterns {}
+set scan_chains 8
+set scan_group {N, in u_partN}
+set scan_first_port 0

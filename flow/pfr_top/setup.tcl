@@ -1,0 +1,74 @@
+set design_name pfr_top
+set netlist $::env(NETLIST)
+set sdc_func $::env(SDC)
+set partition_master pfr_part
+set block_lefs [list $::env(PARTITION_DIR)/pfr_part.lef]
+set block_libs [dict create]
+foreach corner {SS TT FF} {
+  dict set block_libs $corner [list $::env(PARTITION_DIR)/pfr_part.$corner.lib]
+}
+
+# floorplan
+set core_margin 2.16
+set west_band_width 9.018
+set channel_width 11.88
+set partition_halo 1.08
+set east_band_width 52.92
+set keepout_size 50.0
+set south_region_height 60.48
+set north_region_height 60.48
+set starting_utilization 0.64
+set macro_halo 2.0
+set keepout_gap 2.16
+set min_row_width 1.08
+set list_store_macros {u_list_store.*}
+set queue_macros {u_feedback.*}
+set clock_unit_cells {u_clock.*}
+set clock_unit_reach 12.0
+
+# pins by edge
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5}
+set rec_pins {rec_*}
+set list_pins {rl_*}
+set feedback_pins {fb_*}
+set steer_pins {steer_*}
+set axi_pins {axi_*}
+set axi_reach 40.0
+set own_scan_reach 20.0
+set clock_pins {clk rst_n scan_clk test_mode scan_en}
+set scan_reach 40.0
+
+# power grid
+set supply_pin_layer M9
+set rail_width 0.018
+set strap_m5 {0.12 0.072 4.32 1.08}
+set strap_m6 {0.288 0.096 4.32 2.16}
+set strap_m7 {0.544 0.192 10.8 2.7}
+set mesh_width 1.6
+set mesh_spacing 3.2
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement, dense so that cells stay near their macros and pins in the few rows
+set place_density 0.80
+
+# clock tree, out of the 120 ps that the core clock may spread across the hierarchy
+set clock_skew 40
+
+# scan
+set scan_enable_source {pin scan_en pfr_part}
+# out of the chains: the stagger ring and its load enable on the test clock,
+# the sampled scan enable and the first stages of the reset synchronizers
+set scan_exclude_patterns {
+  u_clock.ring_q* u_clock.load_enable_q*
+  u_clock.sampled_scan_en_q*
+  u_clock.u_core_reset_sync.stage1* u_clock.u_axi_reset_sync.stage1*
+}
+set scan_chains 8
+set scan_group 4
+set scan_first_port 32
