@@ -1,0 +1,5 @@
+# tool bindings: synthesis, place and route, simulation
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+include tools/unit_top.mk
