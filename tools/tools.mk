@@ -3,3 +3,4 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/unit_top.mk
+include tools/unit_part.mk
