@@ -104,3 +104,5 @@ check-floorplan: $(PART)/place.odb $(TOP)/place.odb
 
 clean:
 	rm -rf $(PART) $(TOP)
+
+include ci.mk

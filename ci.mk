@@ -1,0 +1,30 @@
+# continuous integration: function, unit tests, the flow at full size, early sign-off and the floorplan check
+
+CI_OUT = $(BUILD)/ci
+CI_JOBS = 8
+
+# each step is run even when an earlier one failed, and counted
+define ci_step
+	@mkdir -p $(CI_OUT); \
+	echo "== $(1)"; \
+	if $(2) > $(CI_OUT)/$(1).log 2>&1; then echo "PASS $(1)"; echo $(1) >> $(CI_OUT)/passed; \
+	else tail -n 25 $(CI_OUT)/$(1).log; echo "FAIL $(1)"; echo $(1) >> $(CI_OUT)/failed; fi
+endef
+
+.PHONY: ci ci-function ci-flow
+
+ci:
+	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT); touch $(CI_OUT)/passed $(CI_OUT)/failed
+	$(call ci_step,lock,signoff lock)
+	$(call ci_step,top-function,signoff run signoff/pfr_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/top-function)
+	$(call ci_step,part-function,signoff run signoff/pfr_part.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/part-function)
+	$(call ci_step,macro-model,$(MAKE) --no-print-directory macro-test)
+	$(call ci_step,unit-top,$(MAKE) --no-print-directory unit-top)
+	$(call ci_step,unit-part,$(MAKE) --no-print-directory unit-part)
+	$(call ci_step,bench-banks8,$(MAKE) --no-print-directory bench-banks8)
+	$(call ci_step,flow,$(MAKE) --no-print-directory place)
+	$(call ci_step,part-early,signoff run signoff/pfr_part.toml --early $(PART)/place.def -j $(CI_JOBS) --out $(CI_OUT)/part-early)
+	$(call ci_step,top-early,signoff run signoff/pfr_top.toml --early $(TOP)/place.def -j $(CI_JOBS) --out $(CI_OUT)/top-early)
+	$(call ci_step,floorplan-check,$(MAKE) --no-print-directory check-floorplan)
+	@echo "$$(wc -l < $(CI_OUT)/passed) passed, $$(wc -l < $(CI_OUT)/failed) failed"
+	@[ ! -s $(CI_OUT)/failed ]
