@@ -257,6 +257,276 @@ Because the stagger puts 2 ns between neighbouring groups, every path from
 one group to another has at least 2 ns of setup and 2 ns of hold margin in
 shift, less the clock skew between the groups.
 
+Scan chains
+~~~~~~~~~~~
+
+After the floorplan every flip-flop except the stagger ring with its load
+enable, the sampled scan enable register and the first stages of the two
+reset synchronizers is replaced by its scan twin
+(``DFFHQNxN`` by ``SDFHxN``, which keeps QN). After a first global
+placement the scan flip-flops of a level are cut into eight wedges around
+the level's scan ports, equal to within one flip-flop, and each chain runs
+out along one half of its wedge and back along the other, so both of its
+ends lie near the ports. Each stage inverts, because the scan cell has only
+QN. The chain definitions are written to ``scan_chains.txt`` in the level's
+build folder, one line for each chain and one for each stage with its count
+of inversions from the scan input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan flip-flops
+     - Chains
+     - Lengths
+   * - Partition (group N in ``u_partN``)
+     - 9,449
+     - 8, ``scan_in[7:0]``
+     - 1,181 and 1,182
+   * - Top (group 4)
+     - 3,721
+     - 8, ``scan_in[39:32]``
+     - 465 and 466
+
+Floorplan
+---------
+
+Both levels are floorplanned by scripts that find macros, partitions and
+ports by query. Sizes below are in micrometres. Rows are 0.27 um high and
+sites 0.054 um wide, and every outline, channel and band is a whole number
+of rows or sites.
+
+Partition
+~~~~~~~~~
+
+The partition holds its 16 counter banks in four columns of four. A column
+is 168 um tall, four banks of 42 um, and the core adds 11.82 um of full-width
+rows along the pin edge, so the core is 666 rows or 179.82 um high. The
+width was fixed from the first synthesis at 63% starting utilization, which
+counts standard cells with their scan flip-flops and the macros, and leaves
+out taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after the scan swap (47,819 cells, 9,449 scan flip-flops)
+     - 7,700 um2
+   * - Banks, 16 x 16.72 x 42 um
+     - 11,236 um2
+   * - Core area at 63%, (7,700 + 11,236) / 0.63
+     - 30,057 um2
+   * - Core width, 30,057 / 179.82, rounded to 3,095 sites
+     - 167.13 um
+   * - Core, which is also the die
+     - 167.13 x 179.82 um, 63.01% at the floorplan
+
+The outer columns lie flush with the west and east core edges, so no row
+is left between a bank and the edge. Each inner column faces its outer
+neighbour across a 29.16 um channel that holds the eight bank controllers
+of the pair, and the merge, bank steering and ranker fill the 41.93 um
+between the inner columns. The banks of a column keep their pins on the
+side that faces its channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Banks
+     - x of the west edge
+     - Orientation
+     - Pins face
+   * - Outer west
+     - 0 to 3
+     - 0
+     - MY
+     - east
+   * - Inner west
+     - 4 to 7
+     - 45.88
+     - R0
+     - west
+   * - Inner east
+     - 8 to 11
+     - 104.53
+     - MY
+     - east
+   * - Outer east
+     - 12 to 15
+     - 150.41
+     - R0
+     - west
+
+Banks are stacked from the south edge up, bank 4c at the bottom of column
+c. Rows stop 2 um from every bank. The channels give rows of 25.16 um, and
+no row beside a bank is shorter than that.
+
+Every port lies on the north edge, on M5, because that edge faces the top's
+horizontal channel in both rows of the array. Ports are grouped by the
+unit they serve, left to right as the data flows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Stretch of the north edge
+   * - ``rec_*``
+     - 50.1 to 76.9
+   * - ``cfg_*``, ``rst``
+     - 76.9 to 82.7
+   * - ``clk``
+     - at 83.6, the middle of the edge
+   * - ``scan_*``, ``stat_*``
+     - 84.4 to 88.6
+   * - ``list_*``
+     - 88.6 to 120.3
+
+``clk`` is placed at the middle so that the clock and test unit at the
+crossing of the top's channels is equally far from all four partition clock
+pins. Signal routing uses M2 to M6.
+
+The grid has M1 and M2 rails on every row, M5 straps of 0.12 um and M6
+straps of 0.288 um, both in VDD and VSS pairs on a 4.32 um pitch. The M6
+straps are the supply pins of the partition, and no other layer carries a
+supply pin. The M5 straps cross the banks and join their M4 supply pins.
+
+Top
+~~~
+
+The four partitions form a 2 x 2 array, with ``u_partN`` in column N mod 2
+and row N div 2. The north row is mirrored (MX), so every partition's pin
+edge faces the horizontal channel. Both channels are 11.88 um wide, 44 rows
+or 220 sites, under the 12 um limit for plain channels. The die is derived
+from the partition outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core height, 2 x 179.82 + 11.88
+     - 371.52 um
+   * - Core width, west band 9.018 + 2 x 167.13 + 11.88 + east band 52.92
+     - 408.078 um
+   * - Margin between core and die on each side
+     - 2.16 um
+   * - Die
+     - 412.398 x 375.84 um, aspect 1.10
+
+The east band is set by the macro pairs it holds. Each pair faces a shared
+channel of 18.4 um, which leaves 14.4 um of rows between the 2 um macro
+halos, and the band adds the 1.08 um halo of the partitions:
+2 x 16.72 + 18.4 + 1.08 = 52.92 um. The 50 x 50 um monitor keep-out takes
+the north-east corner of the die, from x = 362.398 and y = 325.84. It holds
+a hard placement blockage and routing obstructions on M1 to M7, and no bump
+is placed over it. The M8 and M9 mesh passes over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region of the east band
+     - y range
+     - Contents
+   * - South region
+     - 2.16 to 62.64
+     - List store macros at the south edge (MY and R0), steering logic, the
+       steering pins on the south edge
+   * - Hard blockage
+     - 62.64 to 265.36
+     - Wiring and grid only
+   * - North region
+     - 265.36 to 325.84
+     - Feedback queue macros 2.16 um below the keep-out, feedback builder
+   * - Strip west of the keep-out, 5.08 um wide
+     - 325.84 to 373.68
+     - Hard blockage
+
+The west band's rows are 7.938 um wide once the partition halo is taken
+off. Every row, this short one too, ends in tap cells on both sides, and no
+point of a row is further than 25 um from a tap. The floorplan script keeps
+the west band open from its north end for as many rows as bring the top to
+its starting utilization, and blocks the rest, and the lane ports lie beside
+the open part. Placement puts most of the lane logic at the west end of the
+horizontal channel and along it, next to the dispatch registers at each
+partition's pins, and splits the register file between the west band and
+the channel.
+
+Top utilization counts the top's own cells with their scan flip-flops and
+the four macros, over the placeable area: the core less the partitions with
+their 1.08 um halos, the channels, the keep-out and the hard blockages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top cells after the scan swap (12,664 cells, 3,721 scan flip-flops)
+     - 2,119 um2
+   * - Macros, 4 x 16.72 x 42 um
+     - 2,809 um2
+   * - Placeable area at 64%, 4,928 / 0.64
+     - 7,701 um2
+   * - East regions, 2 x 51.84 x 60.48
+     - 6,270 um2
+   * - West band, (7,701 - 6,270) / 7.938, rounded up to whole rows
+     - 180.36 um from its north end, 63.99% at the floorplan
+
+The clock and test unit is held in a region of 35.88 x 9.72 um at the
+crossing of the channels. The vertical channel carries a soft placement
+blockage, so that placement leaves it to repeaters. Ports lie on their
+edges as the specification gives them: the 528 lane ports on the west edge
+beside the open part of the west band, received lists and feedback messages
+on the east edge beside the south and north regions, steering on the south
+edge below the east band, and AXI4-Lite, clock, reset and test ports on the
+north edge. On the north edge the ports of the top's own chains
+(``scan_in[39:32]``, ``scan_out[39:32]``) lie above the west band, where
+those chains begin and end, and the AXI ports beside them over the first
+40 um of the north-west partition. Clock, reset and test ports lie above the
+vertical channel, and the partitions' scan ports in the 40 um on either
+side of it. Signal routing uses M2 to M7, and over a partition only M7,
+because the partition's abstract closes M1 to M6 over its whole outline.
+
+Bumps lie on a 50 um grid centred on the die, 8 columns by 8 rows, VDD and
+VSS alternating in both directions. The one position over the keep-out is
+left empty, which leaves 31 VDD and 32 VSS bumps. The grid has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width
+     - Pitch
+   * - M1, M2
+     - Rails on every row
+     - 0.018
+     - 0.54 per pair
+   * - M5
+     - VDD and VSS pairs, cut around the partitions
+     - 0.12
+     - 4.32
+   * - M6
+     - VDD and VSS pairs, cut around the partitions
+     - 0.288
+     - 4.32
+   * - M7
+     - VDD and VSS pairs over the core but the keep-out, joined to the partitions' M6 pins
+     - 0.544
+     - 10.8
+   * - M8
+     - Pairs on every bump row and half way between rows
+     - 1.6, 3.2 apart
+     - 25
+   * - M9
+     - Pairs under every bump column, the supply pins of the top
+     - 1.6, 3.2 apart
+     - 50
+
+Each bump sits between the two straps of its column's M9 pair and feeds the
+strap of its own net. The floorplan writes the feed points, one a bump, to
+``bumps.txt`` in the top's build folder.
+
 Resets
 ------
 
