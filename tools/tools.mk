@@ -4,3 +4,4 @@ include tools/pnr.mk
 include tools/sim.mk
 include tools/unit_top.mk
 include tools/unit_part.mk
+include tools/xprop.mk
