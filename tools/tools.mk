@@ -5,3 +5,4 @@ include tools/sim.mk
 include tools/unit_top.mk
 include tools/unit_part.mk
 include tools/xprop.mk
+include tools/shift.mk
