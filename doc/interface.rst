@@ -436,9 +436,10 @@ AXI reset
 While ``axi_aresetn`` is low, and until two ``axi_aclk`` edges after it
 rises, every register returns to its default, ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` are low and no response is given. The
-core keeps counting, with the defaults in force from the second core cycle
-after the registers return to them. ``axi_aclk`` keeps running, except that
-a power-up with both resets low holds it until one of them rises.
+core keeps counting, with the defaults in force as after a write (see
+Register file) from the edge at which the registers return to them.
+``axi_aclk`` keeps running, except that a power-up with both resets low
+holds it until one of them rises.
 
 At power-up both resets must be low together for at least 8 core cycles.
 
@@ -502,13 +503,19 @@ again restarts them at the next window in turn, so the schedule of
 the Ranking section no longer holds after such a change.
 
 A write changes the register at the ``axi_aclk`` edge that completes its
-handshake. The top copies every register onto the core clock at each
-partition, so the new value is in force in the core from the second core
-edge after that edge. Records counted and windows started before then use
-the old value; which of the two a record in flight at that time sees is
-free. A read returns the value as of the edge of its ``axi_arready``
-handshake. ``STATUS`` and ``MSG_COUNT`` reach the register file two core
-cycles after they change.
+handshake. The top copies every register onto the core clock next to each
+partition, and the partition registers its copy once more before use, so
+the new value is in force in the partitions from the third core edge after
+that edge. ``CTRL.steer_en`` is in force in the steering lookup from the
+second core edge after it. Records counted, windows started and lookups
+taken before then use the old value, and which of the two a record or
+lookup in flight at that time sees is free.
+
+A read returns the value as of the edge of its ``axi_arready`` handshake.
+A status change that a partition or the list store makes at core edge *e*
+shows in ``STATUS`` from core edge e+2. A message taken at core edge *t*
+(``fb_valid`` and ``fb_ready`` high) is counted in ``MSG_COUNT`` from core
+edge t+2.
 
 Partition ports
 ---------------

@@ -16,6 +16,16 @@ package pfr_pkg;
   localparam int BANK_BITS = $clog2(NUM_BANKS);
   localparam int WINDOW_CYCLES = 256 / NUM_BANKS;
 
+  // Bank controllers in one half of a macro channel share a copy of the merge
+  // output. The grouping follows the floorplan's four columns of banks, taken in
+  // bank order, with each pair of columns facing one channel.
+  localparam int STEER_COPIES = 4;
+  localparam int COLUMN_BANKS = NUM_BANKS / 4;
+
+  function automatic int steer_copy(int bank);
+    return 2 * (bank / (2 * COLUMN_BANKS)) + (bank % COLUMN_BANKS) / (COLUMN_BANKS / 2);
+  endfunction
+
   localparam int SWEEP_WORDS = 256;
   localparam int LANE_DEPTH = 8;
   localparam int BANK_QUEUE_DEPTH = 8;

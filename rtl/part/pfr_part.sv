@@ -46,6 +46,21 @@ module pfr_part
     reset <= rst;
   end
 
+  // configuration input register
+  logic count_en;
+  logic rank_en;
+  logic [3:0] passes;
+  logic [8:0] max_fraction;
+  logic [15:0] min_total;
+
+  always_ff @(posedge clk) begin
+    count_en <= cfg_count_en;
+    rank_en <= cfg_rank_en;
+    passes <= cfg_passes;
+    max_fraction <= cfg_max_fraction;
+    min_total <= cfg_min_total;
+  end
+
   // port beat
   logic input_present;
   logic [BEAT_BITS-1:0] input_beat;
@@ -88,11 +103,11 @@ module pfr_part
   // merge
   logic advance;
   logic steer_valid;
-  logic [NUM_LANES-1:0] steer_leader;
-  logic [NUM_LANES-1:0][BANK_BITS-1:0] steer_bank;
-  logic [NUM_LANES-1:0][2:0] steer_offset;
-  logic [NUM_LANES-1:0][UPDATE_BITS-1:0] steer_update;
+  logic [NUM_BANKS-1:0][NUM_LANES-1:0] steer_hit;
   logic [NUM_BANKS-1:0][3:0] steer_need;
+  logic [STEER_COPIES-1:0] group_valid;
+  logic [STEER_COPIES-1:0][NUM_LANES-1:0][2:0] group_offset;
+  logic [STEER_COPIES-1:0][NUM_LANES-1:0][UPDATE_BITS-1:0] group_update;
 
   pfr_part_merge #(
     .UPDATE_BITS(UPDATE_BITS)
@@ -100,7 +115,7 @@ module pfr_part
     .clk(clk),
     .rst(reset),
     .scan_en(scan_en),
-    .count_en(cfg_count_en),
+    .count_en(count_en),
     .in_present(merge_present),
     .in_valid(merge_valid),
     .in_source(merge_source),
@@ -109,11 +124,11 @@ module pfr_part
     .in_take(merge_take),
     .advance(advance),
     .out_valid(steer_valid),
-    .out_leader(steer_leader),
-    .out_bank(steer_bank),
-    .out_offset(steer_offset),
-    .out_update(steer_update),
-    .out_need(steer_need)
+    .out_hit(steer_hit),
+    .out_need(steer_need),
+    .copy_valid(group_valid),
+    .copy_offset(group_offset),
+    .copy_update(group_update)
   );
 
   // bank steering
@@ -145,10 +160,10 @@ module pfr_part
     .clk(clk),
     .rst(reset),
     .scan_en(scan_en),
-    .cfg_rank_en(cfg_rank_en),
-    .cfg_passes(cfg_passes),
-    .cfg_max_fraction(cfg_max_fraction),
-    .cfg_min_total(cfg_min_total),
+    .cfg_rank_en(rank_en),
+    .cfg_passes(passes),
+    .cfg_max_fraction(max_fraction),
+    .cfg_min_total(min_total),
     .list_taken(list_taken),
     .sweep_write(sweep_write),
     .sweep_addr(sweep_addr),
@@ -168,14 +183,12 @@ module pfr_part
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     localparam int BASE = SPACING * (bank / GROUP_BANKS);
+    localparam int COPY = steer_copy(bank);
     logic [NUM_LANES-1:0] write_valid;
     logic rank_parity;
 
     // places behind the tail are written whenever this bank has room, and count only once the beat advances
-    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
-      assign write_valid[lane] = steer_valid && bank_room[bank] && steer_leader[lane]
-        && steer_bank[lane] == BANK_BITS'(bank);
-    end
+    assign write_valid = {NUM_LANES{group_valid[COPY] && bank_room[bank]}} & steer_hit[bank];
 
     // updates keep off the two edges before the ranker pair, whose writes follow by rule
     assign rank_parity = line_valid[BASE+3] ? line_parity[BASE+3] : line_parity[BASE+4];
@@ -187,11 +200,11 @@ module pfr_part
       .rst(reset),
       .scan_en(scan_en),
       .write_valid(write_valid),
-      .write_offset(steer_offset),
+      .write_offset(group_offset[COPY]),
       .write_count(steer_need[bank]),
       .write_commit(advance),
-      .write_pending(steer_valid),
-      .write_update(steer_update),
+      .write_pending(group_valid[COPY]),
+      .write_update(group_update[COPY]),
       .queue_free(queue_free[bank]),
       .rank_hold(line_valid[BASE+1] || line_valid[BASE+2]),
       .rank_read(line_valid[BASE+3] || line_valid[BASE+4]),

@@ -15,11 +15,11 @@ module pfr_part_merge
   output logic                                  in_take,
   input  logic                                  advance,
   output logic                                  out_valid,
-  output logic [NUM_LANES-1:0]                  out_leader,
-  output logic [NUM_LANES-1:0][BANK_BITS-1:0]   out_bank,
-  output logic [NUM_LANES-1:0][2:0]             out_offset,
-  output logic [NUM_LANES-1:0][UPDATE_BITS-1:0] out_update,
-  output logic [NUM_BANKS-1:0][3:0]             out_need
+  output logic [NUM_BANKS-1:0][NUM_LANES-1:0]   out_hit,
+  output logic [NUM_BANKS-1:0][3:0]             out_need,
+  output logic [STEER_COPIES-1:0]               copy_valid,
+  output logic [STEER_COPIES-1:0][NUM_LANES-1:0][2:0] copy_offset,
+  output logic [STEER_COPIES-1:0][NUM_LANES-1:0][UPDATE_BITS-1:0] copy_update
 );
 
   logic [NUM_LANES-1:0] counted;
@@ -30,6 +30,7 @@ module pfr_part_merge
   logic [NUM_LANES-1:0] leader;
   logic [NUM_LANES-1:0][2:0] offset;
   logic [NUM_LANES-1:0][UPDATE_BITS-1:0] update;
+  logic [NUM_BANKS-1:0][NUM_LANES-1:0] hit;
   logic [NUM_BANKS-1:0][3:0] need;
 
   // word address of each record
@@ -93,9 +94,8 @@ module pfr_part_merge
     for (int target = 0; target < NUM_BANKS; target++) begin
       need[target] = '0;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        if (leader[lane] && bank[lane] == BANK_BITS'(target)) begin
-          need[target] = need[target] + 4'd1;
-        end
+        hit[target][lane] = leader[lane] && bank[lane] == BANK_BITS'(target);
+        need[target] = need[target] + 4'(hit[target][lane]);
       end
     end
   end
@@ -110,21 +110,51 @@ module pfr_part_merge
     end
   end
 
-  logic out_clk;
+  // one register set for each group of banks, each behind its own clock gate
+  for (genvar copy = 0; copy < STEER_COPIES; copy++) begin : g_copy
+    logic valid;
+    logic copy_clk;
+    logic [NUM_LANES-1:0][2:0] stored_offset;
+    logic [NUM_LANES-1:0][UPDATE_BITS-1:0] stored_update;
 
-  pfr_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(in_take),
-    .test_enable(scan_en),
-    .gated_clk(out_clk)
-  );
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+      end else if (in_take) begin
+        valid <= in_present && |leader;
+      end
+    end
 
-  always_ff @(posedge out_clk) begin
-    out_leader <= leader;
-    out_bank <= bank;
-    out_offset <= offset;
-    out_update <= update;
-    out_need <= need;
+    pfr_clock_gate u_copy_gate (
+      .clk(clk),
+      .enable(in_take),
+      .test_enable(scan_en),
+      .gated_clk(copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      stored_offset <= offset;
+      stored_update <= update;
+    end
+
+    assign copy_valid[copy] = valid;
+    assign copy_offset[copy] = stored_offset;
+    assign copy_update[copy] = stored_update;
+
+    for (genvar target = 0; target < NUM_BANKS; target++) begin : g_bank
+      if (steer_copy(target) == copy) begin : g_member
+        logic [NUM_LANES-1:0] stored_hit;
+        logic [3:0] stored_need;
+
+        always_ff @(posedge copy_clk) begin
+          stored_hit <= hit[target];
+          stored_need <= need[target];
+        end
+
+        assign out_hit[target] = stored_hit;
+        assign out_need[target] = stored_need;
+      end
+    end
   end
 
 endmodule

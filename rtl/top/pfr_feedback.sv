@@ -17,7 +17,7 @@ module pfr_feedback
   output logic              fb_valid,
   input  logic              fb_ready,
   output logic [127:0]      fb_data,
-  output logic [15:0]       sent_count
+  output logic              message_sent
 );
 
   logic reset_q;
@@ -40,7 +40,7 @@ module pfr_feedback
   logic [127:0] out_q;
   logic spare_valid_q;
   logic [127:0] spare_q;
-  logic [15:0] sent_q;
+  logic sent_q;
   logic fb_take_q;
 
   logic grant_issue;
@@ -214,19 +214,18 @@ module pfr_feedback
   assign fb_valid = out_valid_q;
   assign fb_data = out_q;
 
-  // messages sent
+  // The register file counts the messages next to its read multiplexer, so
+  // only a pulse for each message taken crosses the die.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       fb_take_q <= 1'b0;
-      sent_q <= 16'd0;
+      sent_q <= 1'b0;
     end else begin
       fb_take_q <= fb_take;
-      if (fb_take_q) begin
-        sent_q <= sent_q + 16'd1;
-      end
+      sent_q <= fb_take;
     end
   end
 
-  assign sent_count = sent_q;
+  assign message_sent = sent_q;
 
 endmodule

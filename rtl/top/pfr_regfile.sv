@@ -4,6 +4,7 @@ module pfr_regfile
   input  logic        axi_clk,
   input  logic        axi_reset,
   input  logic        core_clk,
+  input  logic        core_reset,
 
   // AXI4-Lite slave
   input  logic        axi_awvalid,
@@ -28,7 +29,7 @@ module pfr_regfile
   input  logic [3:0]  part_sweep_done,
   input  logic [3:0]  part_overflow,
   input  logic        list_sweep_done,
-  input  logic [15:0] message_count,
+  input  logic        message_sent,
 
   // configuration on the core clock
   output logic        cfg_count_en,
@@ -49,18 +50,44 @@ module pfr_regfile
   logic [8:0] status_q;
   logic [15:0] message_count_q;
 
+  logic reset_q;
+  logic reset_seen_q;
+  logic core_reset_q;
+  logic message_sent_q;
+
   logic write_ready_q;
   logic read_ready_q;
   logic write_fire;
   logic read_fire;
   logic write_mapped;
   logic read_mapped;
+  logic [7:0] read_address_q;
   logic [31:0] read_value;
 
-  // status copy on the core clock
+  // The AXI reset arrives from the clock unit at the centre, so the register file
+  // keeps a local copy. The copy holds until an AXI edge has sampled it, as the
+  // clock unit's own reset does, so a short reset is never lost.
   always_ff @(posedge core_clk) begin
+    reset_q <= axi_reset | (reset_q & ~reset_seen_q);
+  end
+
+  always_ff @(posedge axi_clk) begin
+    reset_seen_q <= reset_q;
+  end
+
+  // status copy and message count on the core clock
+  always_ff @(posedge core_clk) begin
+    core_reset_q <= core_reset;
+    message_sent_q <= message_sent;
     status_q <= {list_sweep_done, part_overflow, part_sweep_done};
-    message_count_q <= message_count;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q) begin
+      message_count_q <= 16'd0;
+    end else if (message_sent_q) begin
+      message_count_q <= message_count_q + 16'd1;
+    end
   end
 
   // write channel
@@ -68,7 +95,7 @@ module pfr_regfile
   assign write_mapped = (axi_awaddr == ADDR_CTRL) | (axi_awaddr == ADDR_WINDOW) | (axi_awaddr == ADDR_THRESH);
 
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (reset_q) begin
       write_ready_q <= 1'b0;
       axi_bvalid <= 1'b0;
     end else begin
@@ -92,7 +119,7 @@ module pfr_regfile
 
   // writable registers
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (reset_q) begin
       ctrl_q <= 3'b111;
       passes_q <= 4'd0;
       max_fraction_q <= 9'd256;
@@ -124,10 +151,18 @@ module pfr_regfile
   // read channel
   assign read_fire = read_ready_q & axi_arvalid;
 
+  // The address is taken in the cycle before axi_arready, while axi_arvalid
+  // already holds it stable, so the read multiplexer starts from a register.
+  always_ff @(posedge axi_clk) begin
+    if (!read_ready_q) begin
+      read_address_q <= axi_araddr;
+    end
+  end
+
   always_comb begin
     read_mapped = 1'b1;
     read_value = 32'd0;
-    case (axi_araddr)
+    case (read_address_q)
       ADDR_CTRL: read_value[2:0] = ctrl_q;
       ADDR_WINDOW: read_value[3:0] = passes_q;
       ADDR_THRESH: read_value = {min_total_q, 7'd0, max_fraction_q};
@@ -138,7 +173,7 @@ module pfr_regfile
   end
 
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (reset_q) begin
       read_ready_q <= 1'b0;
       axi_rvalid <= 1'b0;
     end else begin

@@ -115,7 +115,7 @@ module pfr_top
   logic [15:0] cfg_min_total;
   logic list_sweep_done;
   logic list_sweep_done_q;
-  logic [15:0] sent_count;
+  logic message_sent;
 
   // centre registers
   logic stop_any_q;
@@ -350,7 +350,7 @@ module pfr_top
     .fb_valid(fb_valid),
     .fb_ready(fb_ready),
     .fb_data(fb_data),
-    .sent_count(sent_count)
+    .message_sent(message_sent)
   );
 
   // remote list store and steering lookup
@@ -377,6 +377,7 @@ module pfr_top
     .axi_clk(axi_clk),
     .axi_reset(axi_reset),
     .core_clk(core_clk),
+    .core_reset(core_reset),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -397,7 +398,7 @@ module pfr_top
     .part_sweep_done(port_sweep_done),
     .part_overflow(port_overflow),
     .list_sweep_done(list_sweep_done_q),
-    .message_count(sent_count),
+    .message_sent(message_sent),
     .cfg_count_en(cfg_count_en),
     .cfg_rank_en(cfg_rank_en),
     .cfg_steer_en(cfg_steer_en),

@@ -24,7 +24,7 @@ module feedback_tb;
   logic fb_valid;
   logic fb_ready = 1'b0;
   logic [127:0] fb_data;
-  logic [15:0] sent_count;
+  logic message_sent;
 
   always #0.5 clk = ~clk;
 
@@ -87,7 +87,7 @@ module feedback_tb;
     .fb_valid(fb_valid),
     .fb_ready(fb_ready),
     .fb_data(fb_data),
-    .sent_count(sent_count)
+    .message_sent(message_sent)
   );
 
   // expected messages, one queue for each partition
@@ -105,6 +105,7 @@ module feedback_tb;
   logic [127:0] held_data;
   bit [3:0] handshake = '0;
   bit held = 1'b0;
+  int pulses = 0;
 
   function automatic logic [127:0] message_of(int part, int sequence_number);
     logic [127:0] message = '0;
@@ -127,6 +128,16 @@ module feedback_tb;
 
   // lists taken at the partition pins, numbered in the order the builder takes them
   always @(posedge clk) begin
+    // one message pulse follows each handshake by one edge
+    if (core_reset) begin
+      pulses = 0;
+    end else begin
+      pulses += int'(message_sent);
+      if (pulses != sent) begin
+        $error("%0d message pulses for %0d messages sent", pulses, sent);
+        errors++;
+      end
+    end
     for (int part = 0; part < 4; part++) begin
       handshake[part] = part_list_valid[part] && part_list_ready[part];
       if (handshake[part]) begin
@@ -234,8 +245,8 @@ module feedback_tb;
       $error("queue not empty after the drain: %0d taken, %0d sent", taken, sent);
       errors++;
     end
-    if (sent_count !== 16'(sent)) begin
-      $error("sent count %0d, expected %0d", sent_count, sent);
+    if (pulses != sent) begin
+      $error("%0d message pulses, expected %0d", pulses, sent);
       errors++;
     end
 
@@ -272,7 +283,7 @@ module feedback_tb;
     sent = 0;
     core_reset = 1'b0;
     repeat (3) @(negedge clk);
-    if (fb_valid !== 1'b0 || sent_count !== 16'd0) begin
+    if (fb_valid !== 1'b0 || message_sent !== 1'b0) begin
       $error("queue or count not cleared by the core reset");
       errors++;
     end

@@ -28,7 +28,8 @@ module regfile_tb;
   logic [3:0] part_sweep_done = 4'b0000;
   logic [3:0] part_overflow = 4'b0000;
   logic list_sweep_done = 1'b0;
-  logic [15:0] message_count = 16'd0;
+  logic message_sent = 1'b0;
+  logic core_reset = 1'b1;
 
   logic cfg_count_en;
   logic cfg_rank_en;
@@ -38,6 +39,7 @@ module regfile_tb;
   logic [15:0] cfg_min_total;
 
   int errors = 0;
+  int counted = 0;
 
   // the AXI clock pulses with every other core pulse
   always begin
@@ -54,6 +56,7 @@ module regfile_tb;
     .axi_clk(axi_clk),
     .axi_reset(axi_reset),
     .core_clk(core_clk),
+    .core_reset(core_reset),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -74,7 +77,7 @@ module regfile_tb;
     .part_sweep_done(part_sweep_done),
     .part_overflow(part_overflow),
     .list_sweep_done(list_sweep_done),
-    .message_count(message_count),
+    .message_sent(message_sent),
     .cfg_count_en(cfg_count_en),
     .cfg_rank_en(cfg_rank_en),
     .cfg_steer_en(cfg_steer_en),
@@ -261,15 +264,42 @@ module regfile_tb;
     axi_edge();
     axi_bready = 1'b0;
 
-    // status and message count
+    // status and message count, which counts a pulse two core edges after it is raised
     part_sweep_done = 4'b1011;
     part_overflow = 4'b0100;
     list_sweep_done = 1'b1;
-    message_count = 16'hBEEF;
-    @(posedge core_clk);
+    @(negedge core_clk);
+    core_reset = 1'b0;
+    @(negedge core_clk);
+    read(8'h10, 32'h0000_0000, 2'b00, 0);
+    for (int pulse = 0; pulse < 5; pulse++) begin
+      @(negedge core_clk);
+      message_sent = 1'b1;
+      @(negedge core_clk);
+      message_sent = (pulse % 2 == 0);
+      counted++;
+      @(posedge core_clk);
+      #0.1;
+      if (u_dut.message_count_q !== 16'(counted)) begin
+        $error("message count %0d two edges after message %0d", u_dut.message_count_q, counted);
+        errors++;
+      end
+      @(negedge core_clk);
+      counted += int'(message_sent);
+      message_sent = 1'b0;
+    end
+    repeat (3) @(posedge core_clk);
     #0.1;
     read(8'h0C, 32'h0000_014B, 2'b00, 0);
-    read(8'h10, 32'h0000_BEEF, 2'b00, 0);
+    read(8'h10, 32'h0000_0008, 2'b00, 0);
+
+    // a core reset clears the count and leaves the AXI registers as they are
+    @(negedge core_clk);
+    core_reset = 1'b1;
+    repeat (2) @(negedge core_clk);
+    core_reset = 1'b0;
+    read(8'h10, 32'h0000_0000, 2'b00, 0);
+    read(8'h04, 32'h0000_0003, 2'b00, 0);
 
     // a write waits while its response is not taken
     axi_awvalid = 1'b1;
@@ -321,6 +351,19 @@ module regfile_tb;
     if ({cfg_count_en, cfg_rank_en, cfg_steer_en} !== 3'b111 || cfg_passes !== 4'd0 || cfg_max_fraction !== 9'd256 || cfg_min_total !== 16'd1) begin
       $error("core copies do not return to the defaults");
       errors++;
+    end
+
+    // an AXI reset one core cycle long, in either phase of the AXI clock, is never lost
+    for (int phase = 0; phase < 2; phase++) begin
+      write(8'h04, 32'h0000_0005, 4'b1111, 2'b00, 0);
+      read(8'h04, 32'h0000_0005, 2'b00, 0);
+      repeat (phase) @(negedge core_clk);
+      @(negedge core_clk);
+      axi_reset = 1'b1;
+      @(negedge core_clk);
+      axi_reset = 1'b0;
+      repeat (3) axi_edge();
+      check_defaults();
     end
 
     $display("regfile: %0d errors", errors);
