@@ -68,7 +68,8 @@
       "+test=registers",
       "+test=queue_full",
       "+test=ranking",
-      "+test=scan"
+      "+test=scan",
+      "+test=fractions"
     ]
   },
   "spec": "doc/interface.rst",

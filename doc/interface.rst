@@ -276,7 +276,8 @@ The ranker's reads have fixed edges (see Ranking). Updates of a bank take
 the remaining edges in queue order. An update read cannot take edge X-2,
 X-1, X, X+1, X+2 or X+3 around a ranker read pair at X and X+1. So a record
 is counted in a ranking of its source if, without other traffic on its bank,
-it was presented in cycle X-10 or earlier, where X is the edge of the
+it was presented in cycle X-10 or earlier (records of one cycle that hit one
+word form one update and count together), where X is the edge of the
 ranker's first read of the record's bank in that window (word 2s at X, word
 2s+1 at X+1), and is not counted there if it was presented in cycle X-9 or
 later.
@@ -639,8 +640,10 @@ The sampled scan enable is loaded from ``scan_en`` at the falling edge of
 cycles, so it changes while every group clock is low, and group 0 takes the
 first pulse under the new value. Every group therefore takes the same number
 of pulses under each value. ``scan_en`` must be stable from 4 ns after the
-``scan_clk`` rising edge that starts group 4's pulse's cycle until that
-falling edge.
+rising edge of group 0's pulse until the falling edge that ends group 4's
+pulse, 9 ns after it. In shift, ``axi_aclk`` carries group 4's pulses while
+the sampled scan enable is high, because the AXI clock gate's test enable is
+the internal scan enable.
 
 A shift, capture and shift sequence runs as follows. With ``clk`` stopped
 low, ``test_mode`` high and ``scan_en`` high, ``scan_clk`` runs and the

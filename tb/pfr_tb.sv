@@ -13,6 +13,12 @@ module pfr_tb;
   localparam int AXI_TIMEOUT = 64;
   localparam int PRINTED_ERRORS = 40;
   localparam int PASS_CYCLES = PASS_WINDOWS * WINDOW_CYCLES;
+  localparam int HOT_SOURCES = 2;
+  localparam int FLOOD_PERCENT = 50;
+  localparam int FLOOD_LEAVES = 32;
+  localparam int FLOOD_CYCLES = 320;
+  localparam int FLOOD_STEP = 20;
+  localparam int FLOOD_SPACING = 48;
 
   localparam bit [7:0] ADDRESS_CTRL = 8'h00;
   localparam bit [7:0] ADDRESS_WINDOW = 8'h04;
@@ -31,6 +37,7 @@ module pfr_tb;
   localparam int TRAFFIC_SPARSE = 3;
   localparam int TRAFFIC_HOT = 4;
   localparam int TRAFFIC_QUEUE_FULL = 5;
+  localparam int TRAFFIC_FRACTIONS = 6;
 
   localparam int LIST_OFF = 0;
   localparam int LIST_RANDOM = 1;
@@ -149,11 +156,11 @@ module pfr_tb;
   longint span_start = -1;
   longint span_end = -1;
   longint span_records = 0;
-  int hot_leaf = -1;
-  int hot_path = 0;
-  longint hot_records = 0;
+  int hot_leaves [HOT_SOURCES] = '{-1, -1};
+  int hot_paths [HOT_SOURCES] = '{40, 5};
+  longint hot_records [HOT_SOURCES] = '{0, 0};
   int queue_leaves [$];
-  int queue_index = 0;
+  longint flood_start = 0;
   directed_t directed [$];
 
   // feedback
@@ -226,6 +233,8 @@ module pfr_tb;
   // scan
   bit scan_observe = 0;
   int scan_pulses = 0;
+  int group_four_pulses = 0;
+  bit sampled_enable = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -452,11 +461,13 @@ module pfr_tb;
     end else if (counters.inexact[leaf]) begin
       inexact_lists++;
       check_message_shape(data, expected);
-      if (leaf == hot_leaf && hot_check_armed) begin
-        hot_lists_checked++;
-        if (data[12:9] !== 4'd1 || data[21:16] !== hot_path[5:0] || data[69:64] < 6'd7 || data[69:64] > 6'd9)
-          fail($sformatf("hot source list shows wrapped or lost counts (one path %0d near fraction 8 expected): %s",
-                         hot_path, describe_message(data)));
+      for (int hot = 0; hot < HOT_SOURCES; hot++) begin
+        if (leaf == hot_leaves[hot] && hot_check_armed) begin
+          hot_lists_checked++;
+          if (data[12:9] !== 4'd1 || data[21:16] !== hot_paths[hot][5:0] || data[69:64] < 6'd7 || data[69:64] > 6'd9)
+            fail($sformatf("hot source list shows wrapped or lost counts (one path %0d near fraction 8 expected): %s",
+                           hot_paths[hot], describe_message(data)));
+        end
       end
     end else begin
       exact_lists++;
@@ -693,6 +704,20 @@ module pfr_tb;
     return (leaf * 13 + index * 23) % PATHS;
   endfunction
 
+  // sources 1, 5, 9 and so on get 5 to 16 paths each, in a pattern of their own
+  function automatic int fraction_paths(int leaf);
+    return 5 + (leaf / 4) % 12;
+  endfunction
+
+  function automatic int fraction_path(int leaf, int index);
+    int strides [8] = '{1, 2, 3, 5, 13, 27, 33, 63};
+    return (leaf * 37 + strides[(leaf / 16) % 8] * index) % PATHS;
+  endfunction
+
+  function automatic int mark_percent(int leaf, int path);
+    return (leaf * 29 + path * 41) % 101;
+  endfunction
+
   function automatic int profile_mark_percent(int leaf, int path);
     if (leaf % 5 == 0)
       return 0;
@@ -734,6 +759,16 @@ module pfr_tb;
     return -1;
   endfunction
 
+  function automatic int pick_fraction_leaf();
+    int leaf;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      leaf = 4 * random.below(LEAVES / 4) + 1;
+      if (!excluded_leaf[leaf] && !guarded_local[leaf % LOCAL_SOURCES])
+        return leaf;
+    end
+    return -1;
+  endfunction
+
   task automatic send_record(int lane, int leaf, int path, bit mark, longint now);
     rec_valid[lane] = 1'b1;
     rec_data[64 * lane +: 64] = {random.word32(), random.word32()};
@@ -759,8 +794,13 @@ module pfr_tb;
     rec_valid = '0;
     for (int lane = 0; lane < LANES; lane++)
       rec_data[64 * lane +: 64] = {random.word32(), random.word32()};
-    if (core_phase != CORE_RUNNING)
+
+    // a lane ignores rec_valid in reset and until its first credit, so these are never counted
+    if (core_phase != CORE_RUNNING) begin
+      for (int lane = 0; lane < LANES; lane++)
+        rec_valid[lane] = random.chance(40);
       return;
+    end
 
     while (directed.size() > 0 && directed[0].cycle < now) begin
       fail($sformatf("bench: directed record for cycle %0d was not sent", directed[0].cycle));
@@ -802,15 +842,26 @@ module pfr_tb;
           mark = random.chance(profile_mark_percent(leaf, path));
           send_record(lane, leaf, path, mark, now);
         end
+        TRAFFIC_FRACTIONS: begin
+          if (!safe)
+            continue;
+          leaf = pick_fraction_leaf();
+          if (leaf < 0)
+            continue;
+          path = fraction_path(leaf, random.below(fraction_paths(leaf)));
+          send_record(lane, leaf, path, random.chance(mark_percent(leaf, path)), now);
+        end
         TRAFFIC_HOT: begin
-          counters.inexact[hot_leaf] = 1;
-          hot_records++;
-          send_record(lane, hot_leaf, hot_path, lane < 2, now);
+          counters.inexact[hot_leaves[now % HOT_SOURCES]] = 1;
+          hot_records[now % HOT_SOURCES]++;
+          send_record(lane, hot_leaves[now % HOT_SOURCES], hot_paths[now % HOT_SOURCES], lane < 2, now);
         end
         TRAFFIC_QUEUE_FULL: begin
-          leaf = queue_leaves[queue_index % queue_leaves.size()];
-          queue_index++;
-          send_record(lane, leaf, 0, random.chance(50), now);
+          leaf = queue_leaves[random.below(queue_leaves.size())];
+          path = 16 * random.below(4) + (7 * int'((now - flood_start) / FLOOD_STEP)) % 16;
+          if (!random.chance(FLOOD_PERCENT))
+            path = 16 * random.below(4) + random.below(16);
+          send_record(lane, leaf, path, random.chance(mark_percent(leaf, path)), now);
         end
         default: ;
       endcase
@@ -1001,7 +1052,7 @@ module pfr_tb;
     expected = registers.write(address, data, 4'hF);
     if (axi_bresp !== expected)
       fail($sformatf("write to %h answered %b, expected %b", address, axi_bresp, expected));
-    history.push(registers.snapshot(done_edge + 2));
+    history.push(registers.snapshot(done_edge + 3));
     axi_bready = 1'b1;
     @(negedge axi_aclk);
     axi_bready = 1'b0;
@@ -1014,7 +1065,7 @@ module pfr_tb;
     expected = registers.write(address, data, strobe);
     if (response !== expected)
       fail($sformatf("write to %h answered %b, expected %b", address, response, expected));
-    history.push(registers.snapshot(done_edge + 2));
+    history.push(registers.snapshot(done_edge + 3));
   endtask
 
   function automatic int messages_through(longint clock_edge);
@@ -1238,8 +1289,8 @@ module pfr_tb;
   endtask
 
   task automatic check_mid_window(int window, longint done_edge);
-    if (done_edge + 2 <= schedule.start(window) + 2 || done_edge + 2 >= schedule.start(window + 1) - 2)
-      fail($sformatf("bench: register change at clock_edge %0d is not inside window %0d", done_edge + 2, window));
+    if (done_edge + 3 <= schedule.start(window) + 2 || done_edge + 3 >= schedule.start(window + 1) - 2)
+      fail($sformatf("bench: register change at clock_edge %0d is not inside window %0d", done_edge + 3, window));
   endtask
 
   task automatic timed_write(int window, bit [7:0] address, bit [31:0] data, bit [3:0] strobe);
@@ -1425,7 +1476,7 @@ module pfr_tb;
         if (axi_edges_since_rise > 4)
           fail($sformatf("write held across the AXI reset accepted %0d edges after it ended", axi_edges_since_rise));
         void'(registers.write(ADDRESS_WINDOW, 32'd3, 4'hF));
-        history.push(registers.snapshot(done_edge + 2));
+        history.push(registers.snapshot(done_edge + 3));
         @(negedge axi_aclk);
         axi_awvalid = 1'b0;
         axi_wvalid = 1'b0;
@@ -1571,15 +1622,16 @@ module pfr_tb;
     longint fall;
     power_up();
     overflow_free = 1;
-    hot_path = 5;
-    hot_leaf = (18 + 100) % LOCAL_SOURCES;
-    excluded_leaf[hot_leaf] = 1;
+    hot_leaves[0] = (18 + 100) % LOCAL_SOURCES;
+    hot_leaves[1] = 3 * LOCAL_SOURCES + (18 + 100) % LOCAL_SOURCES;
+    for (int hot = 0; hot < HOT_SOURCES; hot++)
+      excluded_leaf[hot_leaves[hot]] = 1;
     traffic_mode = TRAFFIC_UNIFORM;
     lookup_mode = LOOKUP_RANDOM;
     lookup_percent = 20;
     wait_until(schedule.start(18));
 
-    // egress holds every message while one source and path take every lane
+    // egress holds every message while two sources in different partitions take every lane in turn
     fb_mode = 0;
     fall = cycle_number;
     schedule.lose(fall);
@@ -1590,20 +1642,26 @@ module pfr_tb;
     check_register(ADDRESS_MSG_COUNT);
     check_register(ADDRESS_STATUS);
     wait_until(fall + 20000);
-    $display("hot records accepted during the stall: %0d", hot_records);
-    if (hot_records <= COUNT_LIMIT + 1 + 1000)
-      fail($sformatf("only %0d hot records in 20,000 cycles, so the overflow rule was not reached", hot_records));
+    for (int hot = 0; hot < HOT_SOURCES; hot++) begin
+      $display("hot records of leaf %0d path %0d accepted during the stall: %0d", hot_leaves[hot], hot_paths[hot],
+               hot_records[hot]);
+      if (hot_records[hot] <= COUNT_LIMIT + 1 + 1000)
+        fail($sformatf("only %0d records of leaf %0d in 20,000 cycles, so the overflow rule was not reached",
+                       hot_records[hot], hot_leaves[hot]));
+    end
 
     fb_mode = 1;
     traffic_mode = TRAFFIC_OFF;
     lookup_mode = LOOKUP_OFF;
     hot_check_armed = 1;
-    while (hot_lists_checked == 0 && cycle_number < fall + 20000 + 4000)
+    while (hot_lists_checked < HOT_SOURCES && cycle_number < fall + 20000 + 4000)
       wait_cycles(1);
-    if (hot_lists_checked == 0)
-      fail("the hot source was not ranked after egress resumed");
+    if (hot_lists_checked < HOT_SOURCES)
+      fail("the hot sources were not ranked after egress resumed");
     overflow_free = 0;
-    overflow_expected = 1 << (hot_leaf / LOCAL_SOURCES);
+    overflow_expected = 0;
+    for (int hot = 0; hot < HOT_SOURCES; hot++)
+      overflow_expected |= 1 << (hot_leaves[hot] / LOCAL_SOURCES);
     check_register(ADDRESS_STATUS);
     drain(16);
     wait_cycles(WINDOW_CYCLES * 8);
@@ -1682,12 +1740,12 @@ module pfr_tb;
     stop_after_window = 2 * PASS_WINDOWS + 24;
     rank_stopped = 1;
     ranking_paused = 1;
-    schedule.lose(done_edge + 2);
+    schedule.lose(done_edge + 3);
     wait_cycles(200);
     traffic_mode = TRAFFIC_OFF;
     wait_cycles(GUARD_BEFORE + 8);
     write_register(ADDRESS_CTRL, 32'b111, 4'hF, done_edge);
-    schedule.restart_floor = done_edge + 2;
+    schedule.restart_floor = done_edge + 3;
     rank_stopped = 0;
     ranking_paused = 0;
     while (next_window <= stop_after_window + 6 && cycle_number < done_edge + WINDOW_CYCLES * 12 + 200)
@@ -1698,29 +1756,42 @@ module pfr_tb;
     drain(16);
   endtask
 
-  task automatic run_queue_full();
-    int start_window;
+  function automatic int flood_window(int partition);
+    return 12 + FLOOD_SPACING * partition;
+  endfunction
+
+  function automatic int flood_leaf(int partition, int index);
+    return partition * LOCAL_SOURCES + (flood_window(partition) + 64 + index) % LOCAL_SOURCES;
+  endfunction
+
+  // Half the records go to one bank of one partition's sources, so that bank's queue and the
+  // partition's input buffer fill, and the other half go to any bank, where they wait with the
+  // stalled beats. The full bank changes every 20 cycles and takes every bank in turn. A minimum
+  // total of 2 keeps the scattered single records out of the lists, so a lost or repeated record
+  // shows.
+  task automatic flood(int partition);
+    int window;
     longint limit;
     bit full;
-    power_up();
-    fb_mode = 2;
-    traffic_mode = TRAFFIC_UNIFORM;
-    wait_until(schedule.start(10));
+    window = flood_window(partition);
+    if (cycle_number > schedule.start(window) - GUARD_BEFORE - 8)
+      fail($sformatf("bench: the flood of partition %0d was planned too early", partition));
+    wait_until(schedule.start(window) - GUARD_BEFORE - 8);
     traffic_mode = TRAFFIC_OFF;
-    wait_cycles(GUARD_BEFORE + 8);
+    wait_until(schedule.start(window));
 
-    // every lane sends path 0 of partition 0 sources, so bank 0 of partition 0 fills
-    start_window = int'((cycle_number - schedule.first_start) / WINDOW_CYCLES) + 1;
     queue_leaves.delete();
-    for (int index = 0; index < 32; index++)
-      queue_leaves.push_back((start_window + 64 + index) % LOCAL_SOURCES);
+    for (int index = 0; index < FLOOD_LEAVES; index++)
+      queue_leaves.push_back(flood_leaf(partition, index));
     starved_lane_cycles = 0;
+    flood_start = cycle_number + 1;
     traffic_mode = TRAFFIC_QUEUE_FULL;
-    wait_cycles(256);
+    wait_cycles(FLOOD_CYCLES);
     traffic_mode = TRAFFIC_OFF;
-    $display("queue-full burst: %0d lane cycles without credit", starved_lane_cycles);
+    $display("flood of partition %0d: %0d lane cycles without credit", partition, starved_lane_cycles);
     if (starved_lane_cycles < 64)
-      fail("credits were never withheld, so the bank queue did not fill");
+      fail($sformatf("credits were never withheld in the flood of partition %0d, so its bank queue did not fill", partition));
+
     limit = cycle_number + 3000;
     do begin
       wait_cycles(1);
@@ -1730,19 +1801,44 @@ module pfr_tb;
           full = 0;
       end
     end while (!full && cycle_number < limit);
-    wait_cycles(200);
-    if (cycle_number > schedule.start(start_window + 64) - GUARD_BEFORE)
-      fail("bench: the queue-full burst had not drained before its sources were ranked");
-
+    wait_cycles(100);
+    if (cycle_number > schedule.start(window + 64) - GUARD_BEFORE)
+      fail($sformatf("bench: the flood of partition %0d had not drained before its sources were ranked", partition));
     traffic_mode = TRAFFIC_UNIFORM;
-    wait_until(schedule.start(start_window + 64 + 40));
+  endtask
+
+  task automatic run_queue_full();
+    longint done_edge;
+    power_up_axi(1);
+    write_register(ADDRESS_THRESH, {16'd2, 16'd256}, 4'hF, done_edge);
+    release_core();
+    wait_running();
+    fb_mode = 2;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      for (int index = 0; index < FLOOD_LEAVES; index++)
+        excluded_leaf[flood_leaf(partition, index)] = 1;
+    end
+    traffic_mode = TRAFFIC_UNIFORM;
+    for (int partition = 0; partition < PARTITIONS; partition++)
+      flood(partition);
+
+    // every source is ranked once more after the last flood
+    wait_until(schedule.start(flood_window(PARTITIONS - 1) + PASS_WINDOWS + 8));
     check_all_registers();
     drain(16);
     wait_cycles(WINDOW_CYCLES * 4 + 64);
     expect_windows_through(cycle_number);
   endtask
 
-  // a lone record at X-10 from its bank pair's first read edge X is counted, one at X-9 is not
+  function automatic void add_directed(directed_t item);
+    int place;
+    place = directed.size();
+    while (place > 0 && directed[place - 1].cycle > item.cycle)
+      place--;
+    directed.insert(place, item);
+  endfunction
+
+  // records at X-10 from their bank pair's first read edge X are counted, one at X-9 is not
   task automatic latency_probe(int window, int partition, int counted_half, int missed_half);
     int leaf;
     int counted_path;
@@ -1757,23 +1853,76 @@ module pfr_tb;
     do
       missed_path = random.below(32) + 32 * missed_half;
     while (missed_path % NUM_BANKS == counted_path % NUM_BANKS);
-    $display("latency probe, window %0d leaf %0d: path %0d at cycle X-10 and path %0d at X-9 of their bank pairs",
-             window, leaf, counted_path, missed_path);
+    $display("latency probe, window %0d leaf %0d: paths %0d and %0d on every lane at cycle X-10 and path %0d at X-9 of their bank pairs",
+             window, leaf, counted_path, counted_path ^ 16, missed_path);
     item.leaf = leaf;
-    item.lane = 0;
-    item.path = counted_path;
-    item.mark = 1;
-    item.cycle = schedule.start(window) + pair_offset(counted_path) - 10;
-    directed.push_back(item);
+
+    // every lane sends to one word in that cycle, which makes a single update
+    for (int lane = 0; lane < LANES; lane++) begin
+      item.lane = lane;
+      item.path = (lane % 3 == 1) ? counted_path ^ 16 : counted_path;
+      item.mark = lane % 4 == 0;
+      item.cycle = schedule.start(window) + pair_offset(counted_path) - 10;
+      add_directed(item);
+    end
     item.lane = 1;
     item.path = missed_path;
     item.mark = 0;
     item.cycle = schedule.start(window) + pair_offset(missed_path) - 9;
-    if (item.cycle < directed[0].cycle)
-      directed.push_front(item);
-    else
-      directed.push_back(item);
+    add_directed(item);
     wait_until(schedule.start(window) + WINDOW_CYCLES + GUARD_AFTER);
+    traffic_mode = TRAFFIC_SPARSE;
+  endtask
+
+  // Round robin pairing of the eight lanes: seven rounds of four disjoint pairs hold every pair once.
+  function automatic void lane_pair(int round, int index, output int first, output int second);
+    int one;
+    int other;
+    if (index == 0) begin
+      one = LANES - 1;
+      other = round;
+    end else begin
+      one = (round + index) % (LANES - 1);
+      other = (round - index + LANES - 1) % (LANES - 1);
+    end
+    first = (one < other) ? one : other;
+    second = (one < other) ? other : one;
+  endfunction
+
+  // Every pair of lanes sends two records of one path in one cycle, at X-10 of that path's bank,
+  // in every partition. Both must be counted in the ranking at X, which holds only if the two
+  // records were merged into one update. Each source gets eight such paths, so all are listed.
+  task automatic pair_probe(int window);
+    int pairs;
+    int slots;
+    int probe_window;
+    int bank;
+    int first;
+    int second;
+    directed_t item;
+    pairs = LANES * (LANES - 1) / 2;
+    slots = 8;
+    if (cycle_number > schedule.start(window) - GUARD_BEFORE - 24)
+      fail($sformatf("bench: pair probe of window %0d planned too late", window));
+    wait_until(schedule.start(window) - GUARD_BEFORE - 24);
+    traffic_mode = TRAFFIC_OFF;
+    for (int step = 0; step < pairs * PARTITIONS / 4; step++) begin
+      probe_window = window + step / slots;
+      bank = (NUM_BANKS == 16) ? 2 * (step % slots) : step % slots;
+      for (int index = 0; index < 4; index++) begin
+        lane_pair(step % (LANES - 1), index, first, second);
+        item.leaf = ((index + step / (LANES - 1)) % PARTITIONS) * LOCAL_SOURCES + probe_window % LOCAL_SOURCES;
+        item.path = bank + 16 * ((step + index) % 4);
+        item.cycle = schedule.start(probe_window) + pair_offset(bank) - 10;
+        item.lane = first;
+        item.mark = 0;
+        add_directed(item);
+        item.lane = second;
+        item.mark = 1;
+        add_directed(item);
+      end
+    end
+    wait_until(schedule.start(probe_window) + WINDOW_CYCLES + GUARD_AFTER);
     traffic_mode = TRAFFIC_SPARSE;
   endtask
 
@@ -1788,9 +1937,14 @@ module pfr_tb;
       for (int partition = 0; partition < PARTITIONS; partition++)
         excluded_leaf[partition * LOCAL_SOURCES + probes[index] % LOCAL_SOURCES] = 1;
     end
+    for (int window = 20; window < 24; window++) begin
+      for (int partition = 0; partition < PARTITIONS; partition++)
+        excluded_leaf[partition * LOCAL_SOURCES + window] = 1;
+    end
     traffic_mode = TRAFFIC_SPARSE;
     lookup_mode = LOOKUP_RANDOM;
     lookup_percent = 10;
+    pair_probe(20);
     latency_probe(probes[0], 0, 0, 0);
     latency_probe(probes[1], 1, 1, 1);
 
@@ -1808,6 +1962,32 @@ module pfr_tb;
     expect_windows_through(cycle_number);
   endtask
 
+  // Records go to a quarter of the sources only, so each of their paths collects enough counts for
+  // fractions of every size, and most lists are full.
+  task automatic run_fractions();
+    power_up();
+    traffic_mode = TRAFFIC_FRACTIONS;
+    lookup_mode = LOOKUP_RANDOM;
+    lookup_percent = 10;
+    timed_write(PASS_WINDOWS + 16, ADDRESS_THRESH, {16'd6, 16'd180}, 4'hF);
+    timed_write(PASS_WINDOWS + 80, ADDRESS_THRESH, {16'd1, 16'd256}, 4'hF);
+    wait_until(schedule.start(2 * PASS_WINDOWS + 8));
+    check_all_registers();
+    drain(16);
+    wait_cycles(WINDOW_CYCLES * 4 + 64);
+    expect_windows_through(cycle_number);
+  endtask
+
+  // In shift the AXI clock gate is open on the internal scan enable, so axi_aclk carries
+  // group 4's pulses while the sampled enable is high and stays low otherwise.
+  function automatic void check_group_four_pulse(int group);
+    bit expected;
+    expected = group == 4 && sampled_enable;
+    if (axi_aclk !== expected)
+      fail($sformatf("axi_aclk %b during the pulse of group %0d with the sampled scan enable %b", axi_aclk, group,
+                     sampled_enable));
+  endfunction
+
   // scan: one shift period of five pulses, groups 0 to 4, from one load edge to the next
   task automatic scan_period(bit change, real offset, bit value);
     if (change) begin
@@ -1821,7 +2001,15 @@ module pfr_tb;
     #(1ns);
     for (int group = 0; group < 5; group++) begin
       scan_clk = 1'b1;
-      #(1ns);
+      #(0.2ns);
+      check_group_four_pulse(group);
+      #(0.7ns);
+      check_group_four_pulse(group);
+      #(0.1ns);
+      if (group == 4 && sampled_enable)
+        group_four_pulses++;
+      if (group == 4)
+        sampled_enable = scan_en;
       scan_clk = 1'b0;
       scan_pulses++;
       scan_in = {axi_random.word32(), axi_random.word32()};
@@ -1865,6 +2053,7 @@ module pfr_tb;
     axi_monitor_on = 0;
     clock_running = 0;
     #(3ns);
+    sampled_enable = 0;
     test_mode = 1'b1;
     #(2ns);
     scan_en = 1'b1;
@@ -1901,7 +2090,10 @@ module pfr_tb;
       repeat (2)
         scan_period(0, 0.0, 0);
     end
-    $display("scan: %0d scan_clk pulses, 6 capture cycles", scan_pulses);
+    $display("scan: %0d scan_clk pulses, %0d of them group 4 pulses on axi_aclk, 6 capture cycles", scan_pulses,
+             group_four_pulses);
+    if (group_four_pulses == 0)
+      fail("no group 4 pulse was expected on axi_aclk in shift");
 
     // back to functional mode, with both resets as at power-up
     #(2ns);
@@ -1986,12 +2178,16 @@ module pfr_tb;
         run_registers();
       end
       "queue_full": begin
-        cycle_limit = 160 * WINDOW_CYCLES + 4000;
+        cycle_limit = 320 * WINDOW_CYCLES + 4000;
         run_queue_full();
       end
       "ranking": begin
         cycle_limit = PASS_CYCLES + 40 * WINDOW_CYCLES + 2000;
         run_ranking();
+      end
+      "fractions": begin
+        cycle_limit = 2 * PASS_CYCLES + 20 * WINDOW_CYCLES + 2000;
+        run_fractions();
       end
       "scan": begin
         cycle_limit = 60 * WINDOW_CYCLES + 3000;
