@@ -30,9 +30,11 @@ First review
      - A sampled scan enable on ``scan_clk`` loads once in five cycles. The
        port path is a five-cycle multicycle, proved by an assertion on the
        load enable.
-     - RTL assertion in the clock and test unit, bench run ``scan``,
-       shift-mode timing at SS and FF
-     - assertion and run planned
+     - RTL assertion in the clock and test unit (a unit test forces a bad
+       load and sees it fire), bench run ``scan``, the shift simulation on
+       the placed netlists, shift-mode timing at SS and FF
+     - assertion, bench run and shift simulation pass; shift timing not
+       yet run
    * - R2
      - The keep-out forces a 50 um column, so the top starts at 29 to 36%
        utilization.
@@ -40,7 +42,7 @@ First review
      - The unused part of the column is a hard placement blockage counted
        with the keep-out. Top utilization is taken over the placeable area.
      - floorplan check script in CI
-     - planned
+     - passes on the placed top
    * - R3
      - The kit's macro model ORs each write into the old word, so halving
        and the reset sweep give wrong or unknown counts.
@@ -48,61 +50,61 @@ First review
      - The project's overwrite model, named as the macro model in every
        sign-off configuration.
      - unit test ``tests/unit/macro``, the bench on RTL and netlists
-     - planned
+     - unit test and RTL bench pass; netlist runs not yet made
    * - R4
      - A lookup after a core reset reads a list word that was never
        written.
      - serious
      - The reset sweep writes an empty list into both list macros, and
        ``steer_req_ready`` stays low until it ends.
-     - bench run with a lookup in the first cycle after each reset, and the
-       four-state simulation after reset
-     - planned
+     - bench runs ``reset_core`` and ``steering``, and the four-state reset
+       check on RTL and netlists
+     - passes
    * - R5
      - With ``fb_ready`` low the rankers stall and a hot entry's total
        wraps after about 12,000 cycles.
      - serious
      - An update that would carry a total past 65,535 halves both counts of
        that entry in the same write.
-     - bench run with ``fb_ready`` low for 20,000 cycles under a hot source
-     - planned
+     - bench run ``backpressure`` (``fb_ready`` low for 20,000 cycles under
+       two hot sources)
+     - passes
    * - R6
      - Back-to-back received lists and lookups on one macro need more than
        one access a cycle.
      - moderate
      - Received lists always win, a lookup waits one cycle for each list
        written to its macro, and even and odd leaves use different macros.
-     - bench run with lists and lookups on one macro
-     - planned
+     - bench run ``steering`` and the steering unit test
+     - passes
    * - R7
      - Functional ports are unconstrained endpoints in shift, because the
        scan enable is timed rather than held.
      - moderate
      - Every functional port has a shift-mode delay or a cut with a reason.
-     - ``signoff run --early`` on both levels in CI
-     - planned
+     - ``signoff run --early`` on both placed levels in CI
+     - passes
    * - R8
      - The thresholds reach the partitions on the AXI clock, 430 to 520 um
        away, as a path the partition's constraints cannot describe.
      - moderate
      - The top copies the configuration onto the core clock next to each
        partition, and status comes back the same way.
-     - flat timing across the hierarchy, bench run writing each register in
-       mid-traffic
-     - planned
+     - flat timing across the hierarchy, bench run ``registers``
+     - bench run passes; flat timing not yet run on routed levels
    * - R9
      - The partition outline rested on 0.09 um2 a cell.
      - moderate
      - The outline is fixed from the first synthesis at 0.12 um2 a cell
        and four macro heights.
      - floorplan check script on the placed partition
-     - planned
+     - passes
    * - R10
      - At 8 banks the old address map put two paths into one slot.
      - moderate
      - Slot (p div B) mod (32/B), bank p mod B, word 2s + p div 32.
      - bench and model at ``NUM_BANKS`` = 8, outside sign-off
-     - planned
+     - passes
 
 Second review
 -------------
@@ -125,16 +127,17 @@ Second review
      - The sampled enable loads at the falling edge that ends group 4's
        pulse, when every group clock is low, and each multiplexer select
        has a clock-gating check in shift.
-     - bench run ``scan``, shift-mode gating checks
-     - planned
+     - bench run ``scan``, the shift simulation, shift-mode gating checks
+     - bench run and shift simulation pass; gating slack not yet run
    * - S2
      - A sender that keeps its credits through a core reset holds 13
        credits for 8 entries and later overflows the lane buffer.
      - serious
      - A core reset clears every sender's credits by interface rule, and
        the block ignores ``rec_valid`` until its first credits.
-     - bench run ``reset_core``
-     - planned
+     - bench run ``reset_core``, and random ``rec_valid`` before the first
+       credits in every run
+     - passes
    * - S3
      - A full bank queue stops the partition while up to 24 records are
        still in flight toward it.
@@ -142,8 +145,8 @@ Second review
      - An 8-beat partition input buffer, bypassed when empty, with
        ``rec_stop`` raised while 3 or more beats wait. Merged
        updates move on only when their queues have room.
-     - bench run with all lanes on bank 0 of one partition
-     - planned
+     - bench run ``queue_full``, which floods every partition in turn
+     - passes
    * - S4
      - The reset sweep overwrites a list received while it runs, or skips
        the word that a list write took.
@@ -151,16 +154,18 @@ Second review
      - The sweep has sole use of both list macros, and received lists are
        discarded until it ends, which the first rise of
        ``steer_req_ready`` marks.
-     - bench run with lists sent during the sweep
-     - planned
+     - steering unit test (a list in the last sweep cycle is dropped, one
+       in the first ready cycle is kept), bench run ``reset_core``
+     - passes
    * - S5
      - Over half of the paths have a total of 0 when ranked, and the plan
        does not say where they rank.
      - moderate
      - A path with total 0 is never listed, ties are broken by
        (p - source) mod 64, and the model uses the same rule.
-     - bench workload run, checked against the model
-     - planned
+     - bench runs ``workload``, ``ranking`` and ``fractions``, checked
+       against the model
+     - passes
    * - S6
      - Shift drop is signed off for one group's slot, leaving the others
        unchecked.
