@@ -9,22 +9,39 @@ TOP_SDC = constraints/pfr_top_flow.sdc constraints/pfr_top_common.sdc
 FLOW_COMMON = flow/kit.tcl flow/common.tcl flow/scan.tcl tools/pnr.mk $(PNR_HOOKS)
 PART_VIEWS = $(PART)/pfr_part.lef $(PART)/pfr_part.SS.lib $(PART)/pfr_part.TT.lib $(PART)/pfr_part.FF.lib
 
-.PHONY: all synth floorplan place check-floorplan clean FORCE
-.PHONY: part-floorplan part-place part-abstract top-floorplan top-place
+.PHONY: all synth floorplan place clock route eco final gds views check-floorplan clean FORCE
+.PHONY: part-floorplan part-place part-clock part-route part-eco part-final part-gds part-abstract
+.PHONY: top-floorplan top-place top-clock top-route top-eco top-final top-gds
 
-all: place
+all: final
 
 synth: $(PART)/synth.v $(TOP)/synth.v
 
 floorplan: part-floorplan top-floorplan
 
 place: part-place top-place
+clock: part-clock top-clock
+route: part-route top-route
+eco: part-eco top-eco
+final: part-final top-final part-abstract
+gds: part-gds top-gds
+views: part-abstract
 
 part-floorplan: $(PART)/floorplan.odb
 part-place: $(PART)/place.odb
 part-abstract: $(PART_VIEWS)
+part-clock: $(PART)/clock.odb
+part-route: $(PART)/route.odb
+part-eco: $(PART)/eco.odb
+part-final: $(PART)/final.odb
+part-gds: $(PART)/final.gds
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
+top-clock: $(TOP)/clock.odb
+top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
 
 # A stage reruns when the content of its inputs changes, not their dates. The
 # sum file is remade on every call and rewritten only when a hash or the tool's
@@ -45,6 +62,70 @@ define stage
 	  || { tail -30 $(3)$(4).log; exit 1; }
 endef
 
+# A session reads the database of one stage and writes the next, at one corner, and
+# leaves its own log: (level folder, constraints, script, corner, input, output, log).
+define session
+	cd $(1) && PROJECT_ROOT=$(CURDIR) BLOCK=$(notdir $(1)) CORNER=$(4) STAGE_IN=$(5) STAGE_OUT=$(6) \
+	  NETLIST=$(CURDIR)/$(1)/synth.v SDC=$(CURDIR)/$(word 1,$(2)) PARTITION_DIR=$(CURDIR)/$(PART) \
+	  $(PNR_RUN) $(CURDIR)/flow/stage_$(3).tcl > $(7).log 2>&1 \
+	  || { tail -30 $(7).log; exit 1; }
+endef
+
+# Clock tree, routing, ECO and fill of a level: (level folder, constraints, block).
+# Repairs run at the slow corner, hold once more at the fast one in a session of its
+# own, and each stage is reported at both corners, one a session.
+define routed_stages
+$(1)/clock.sum: $(1)/place.odb $(2) $(FLOW_COMMON) flow/stage_clock.tcl flow/stage_hold.tcl flow/stage_report.tcl \
+    flow/$(3)/setup.tcl flow/$(3)/clock.tcl FORCE
+	$$(inputs_sum)
+
+$(1)/clock.odb: $(1)/clock.sum
+	$$(call session,$(1),$(2),clock,SS,place,clock_slow,clock)
+	$$(call session,$(1),$(2),hold,FF,clock_slow,clock,clock_hold)
+	$$(call session,$(1),$(2),report,SS,clock,,clock_reportSS)
+	$$(call session,$(1),$(2),report,FF,clock,,clock_reportFF)
+
+$(1)/route.sum: $(1)/clock.odb $(2) $(FLOW_COMMON) flow/stage_route.tcl flow/stage_report.tcl flow/$(3)/setup.tcl FORCE
+	$$(inputs_sum)
+
+$(1)/route.odb: $(1)/route.sum
+	$$(call session,$(1),$(2),route,SS,clock,route,route)
+	$$(call session,$(1),$(2),report,SS,route,,route_reportSS)
+	$$(call session,$(1),$(2),report,FF,route,,route_reportFF)
+
+$(1)/eco.sum: $(1)/route.odb $(2) $(FLOW_COMMON) flow/stage_eco.tcl flow/stage_hold.tcl flow/stage_report.tcl \
+    flow/$(3)/setup.tcl flow/$(3)/eco.tcl FORCE
+	$$(inputs_sum)
+
+$(1)/eco.odb: $(1)/eco.sum
+	$$(call session,$(1),$(2),eco,SS,route,eco_slow,eco)
+	$$(call session,$(1),$(2),hold,FF,eco_slow,eco,eco_hold)
+	$$(call session,$(1),$(2),report,SS,eco,,eco_reportSS)
+	$$(call session,$(1),$(2),report,FF,eco,,eco_reportFF)
+
+$(1)/final.sum: $(1)/eco.odb $(2) $(FLOW_COMMON) flow/stage_final.tcl flow/stage_report.tcl flow/$(3)/setup.tcl FORCE
+	$$(inputs_sum)
+
+$(1)/final.odb $(1)/final.def $(1)/final.v &: $(1)/final.sum
+	$$(call session,$(1),$(2),final,SS,eco,final,final)
+	$$(call session,$(1),$(2),report,SS,final,,final_reportSS)
+	$$(call session,$(1),$(2),report,FF,final,,final_reportFF)
+endef
+
+# GDS by merging the cells' layouts into the routed DEF
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x64.lef
+KIT_GDS = $(foreach flavor,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_MERGE = klayout -zz -rd technology=$(KIT)/KLayout/asap7.lyt -r flow/merge_gds.py
+
+# the kit ships no layout of the macro, which stays an empty cell
+define merge_gds
+	$(GDS_MERGE) -rd def_file=$(1)/final.def -rd top_name=$(2) -rd out_file=$(1)/final.gds \
+	  -rd "lef_files=$(KIT_LEFS) $(3)" -rd "gds_files=$(4) $(KIT_GDS)" -rd allow_empty=fakeram_256x64 \
+	  > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+endef
+
 # partition
 $(PART)/floorplan.sum: $(PART)/synth.v $(PART_SDC) $(FLOW_COMMON) flow/stage_floorplan.tcl \
     flow/pfr_part/setup.tcl flow/pfr_part/floorplan.tcl FORCE
@@ -59,7 +140,13 @@ $(PART)/place.sum: $(PART)/floorplan.odb $(PART_SDC) $(FLOW_COMMON) flow/stage_p
 $(PART)/place.odb: $(PART)/place.sum
 	$(call stage,$(PART),$(PART_SDC),place)
 
-$(PART)/abstract.sum: $(PART)/place.odb $(PART_SDC) $(FLOW_COMMON) flow/stage_abstract.tcl flow/pfr_part/setup.tcl FORCE
+$(eval $(call routed_stages,$(PART),$(PART_SDC),pfr_part))
+
+$(PART)/final.gds: $(PART)/final.def flow/merge_gds.py
+	$(call merge_gds,$(PART),pfr_part,,)
+
+# hand-off views of the routed partition
+$(PART)/abstract.sum: $(PART)/final.odb $(PART_SDC) $(FLOW_COMMON) flow/stage_abstract.tcl flow/pfr_part/setup.tcl FORCE
 	$(inputs_sum)
 
 # one corner a session, so that each view keeps its own clock-to-output
@@ -86,6 +173,11 @@ $(TOP)/place.sum: $(TOP)/floorplan.odb $(TOP_SDC) $(FLOW_COMMON) flow/stage_plac
 
 $(TOP)/place.odb: $(TOP)/place.sum
 	$(call stage,$(TOP),$(TOP_SDC),place)
+
+$(eval $(call routed_stages,$(TOP),$(TOP_SDC),pfr_top))
+
+$(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds $(PART)/pfr_part.lef flow/merge_gds.py
+	$(call merge_gds,$(TOP),pfr_top,$(CURDIR)/$(PART)/pfr_part.lef,$(PART)/final.gds)
 
 # floorplan and scan targets, on each level's floorplan and placed design; every
 # check runs, and the target fails if any of them failed

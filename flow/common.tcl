@@ -135,3 +135,221 @@ proc report_stage_timing {name} {
     report_by_register $report
   }
 }
+
+# after the tree, port budgets count from the mean clock arrival at the registers
+proc read_tree_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# the timer takes extracted parasitics only through a SPEF file
+proc read_routed_parasitics {spef} {
+  global rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  read_spef $spef
+}
+
+proc snap_to_pitch {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  return [regexp {^(SDF|DFF|ICG)} [$master getName]]
+}
+
+# The tree builder puts macros on a tree of their own, which arrives far from the
+# registers, so their clock pins come off before the tree and go back after it.
+proc detach_macro_clocks {} {
+  global sram_master
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend detached [list [$inst getName] [$net getName]]
+    $iterm disconnect
+  }
+  puts "macro clock pins detached: [llength $detached]"
+  return $detached
+}
+
+# the leaf net of the register nearest to a point, among those that the root reaches through buffers
+proc nearest_leaf {root x y} {
+  set frontier [list $root]
+  set seen [dict create]
+  set best_net $root
+  set best_distance -1
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} continue
+        set inst [$sink getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {[is_register $inst] && ![string match ICG* $master]} {
+          lassign [$inst getLocation] sink_x sink_y
+          set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best_distance $distance
+            set best_net $net
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list $best_net [dbu_to_um [expr {max(0, $best_distance)}]]]
+}
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# each macro goes on the leaf net of the nearest register that the same root reaches
+proc hang_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  foreach entry $detached {
+    lassign $entry name root
+    set iterm [[$block findInst $name] findITerm clk]
+    lassign [nearest_leaf [$block findNet $root] {*}[box_centre [$iterm getBBox]]] net distance
+    $iterm connect $net
+    puts [format "  %s clock on %s, %.1f um from its register" $name [$net getName] $distance]
+  }
+}
+
+# A forwarded clock port leaves the tree builder's net, which does not balance ports, and
+# is driven after the tree by a buffer from the leaf of the register nearest to the port.
+proc detach_clock_port {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set net [$bterm getNet]
+  $bterm disconnect
+  return [list $port [$net getName]]
+}
+
+proc hang_clock_port {detached buffer} {
+  set block [ord::get_db_block]
+  lassign $detached port root
+  set bterm [$block findBTerm $port]
+  set bpin [lindex [$bterm getBPins] 0]
+  lassign [box_centre [$bpin getBBox]] x y
+  lassign [nearest_leaf [$block findNet $root] $x $y] leaf distance
+
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] ${port}_driver]
+  lassign [nearest_leaf_location $leaf $x $y] driver_x driver_y
+  $driver setLocation $driver_x $driver_y
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $leaf
+  set net [odb::dbNet_create $block ${port}_forward]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  $bterm connect $net
+  puts [format "%s driven from %s, whose register is %.1f um from the port" $port [$leaf getName] $distance]
+}
+
+# the place on a leaf net nearest to a point, for a new cell that it drives
+proc nearest_leaf_location {net x y} {
+  set best {}
+  set best_distance -1
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set best [list $sink_x $sink_y]
+    }
+  }
+  return $best
+}
+
+# one corner's figures of a stage, for the run table
+proc report_corner {name corner} {
+  set report $name.$corner.rpt
+  set channel [open $report w]
+  puts $channel [format "%s at %s" $name $corner]
+  puts $channel [format "setup: worst slack %.1f ps, total negative slack %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+  puts $channel [format "hold: worst slack %.1f ps, total negative slack %.1f ps" [worst_slack -min] [total_negative_slack -min]]
+  close $channel
+  report_design_area >> $report
+  report_clock_skew -setup -digits 1 >> $report
+  report_clock_skew -hold -digits 1 >> $report
+  report_clock_latency -include_internal_latency -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+  puts [exec head -3 $report]
+}
+
+# The abstract closes every layer over the whole outline, and so covers the pins too. On
+# the pin layer the obstruction is cut back to leave a window above each pin on the north
+# edge, through which the top reaches the pin from its channel.
+proc open_pin_windows {lef_file layer margin depth} {
+  set channel [open $lef_file r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+
+  # pins on the layer, and the line of the layer's obstruction
+  set windows {}
+  set pin_bottom ""
+  set section ""
+  set current_layer ""
+  set obstruction_line -1
+  set index 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {set section pin}
+      OBS {set section obs}
+      LAYER {set current_layer [lindex $words 1]}
+      RECT {
+        if {$current_layer eq $layer && $section eq "pin"} {
+          lassign [lrange $words 1 4] x1 y1 x2 y2
+          lappend windows [list [expr {$x1 - $margin}] [expr {$x2 + $margin}]]
+          if {$pin_bottom eq "" || $y1 < $pin_bottom} {
+            set pin_bottom $y1
+          }
+        } elseif {$current_layer eq $layer && $section eq "obs"} {
+          set obstruction_line $index
+          lassign [lrange $words 1 4] obs_x1 obs_y1 obs_x2 obs_y2
+        }
+      }
+    }
+    incr index
+  }
+  if {[llength $windows] == 0 || $obstruction_line < 0} {
+    error "no pins or no obstruction on $layer in $lef_file"
+  }
+
+  set cut [expr {$pin_bottom - $depth}]
+  set rects [list [format "     RECT %.3f %.3f %.3f %.3f ;" $obs_x1 $obs_y1 $obs_x2 $cut]]
+  set left $obs_x1
+  foreach window [lsort -real -index 0 $windows] {
+    lassign $window low high
+    if {$low > $left} {
+      lappend rects [format "     RECT %.3f %.3f %.3f %.3f ;" $left $cut $low $obs_y2]
+    }
+    set left [expr {max($left, $high)}]
+  }
+  if {$left < $obs_x2} {
+    lappend rects [format "     RECT %.3f %.3f %.3f %.3f ;" $left $cut $obs_x2 $obs_y2]
+  }
+  set lines [lreplace $lines $obstruction_line $obstruction_line {*}$rects]
+
+  set channel [open $lef_file w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+  puts "pin windows opened on $layer: [llength $windows] pins, obstruction cut back to $cut"
+}

@@ -34,7 +34,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 set sram_master fakeram_256x64
+# macro and partition pins lie on the M4 and M5 tracks only where their origins are whole numbers of this pitch
+set macro_track_pitch 0.048
 
 # scan cells: the kit's scan flop has only QN, like the flops it replaces
 set scan_swap_map {
@@ -53,3 +56,4 @@ foreach flavor {R L SL} {
     lappend filler_cells ${size}_ASAP7_75t_$flavor
   }
 }
+

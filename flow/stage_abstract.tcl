@@ -5,7 +5,7 @@ source $flow_dir/$::env(BLOCK)/setup.tcl
 set corner $::env(CORNER)
 
 read_views $corner
-read_db place.odb
+read_db final.odb
 
 # A driving cell on the clock port would be counted into every arc of the view.
 # The constraints are copied without set_driving_cell, with the files they source.
@@ -21,10 +21,11 @@ foreach source_file [glob [file dirname $sdc_func]/*.sdc] {
   close $sdc_in
   close $sdc_out
 }
-read_constraints abstract_sdc/[file tail $sdc_func]
-estimate_parasitics -placement
+read_tree_constraints abstract_sdc/[file tail $sdc_func]
+read_spef final.spef
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $design_name.lef
+  open_pin_windows $design_name.lef $pin_layer $pin_window_margin $pin_window_depth
 }
 write_timing_model -library_name ${design_name}_$corner $design_name.$corner.lib

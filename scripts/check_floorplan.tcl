@@ -445,7 +445,8 @@ result [expr {$supply_layers eq [dict get $target supply_layer]}] \
   "supply pins on [dict get $target supply_layer] (found: $supply_layers)"
 if {$level eq "pfr_top"} {
   set master [[lindex $partitions 0] getMaster]
-  set outline [list 0 0 [$master getWidth] [$master getHeight]]
+  # the pin layer keeps windows down to half a micrometre below the pin edge
+  set outline [list 0 0 [$master getWidth] [expr {[$master getHeight] - round(0.5 * $dbu)}]]
   set closed {}
   foreach obstruction [$master getObstructions] {
     if {[covers [box_list $obstruction] $outline]} {

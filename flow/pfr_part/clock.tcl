@@ -1,16 +1,18 @@
 # clock tree from the clk pin at the middle of the north edge
 set_wire_rc -clock -layer M5
+set detached [detach_macro_clocks]
 set tree_bounds {}
 if {[llength [info procs clock_tree_bounds]] > 0} {
   set tree_bounds [clock_tree_bounds $clock_skew]
 }
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -apply_ndr none {*}$tree_bounds
-set_propagated_clock [all_clocks]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none {*}$tree_bounds
+hang_macro_clocks $detached
 
-# repair behind the tree, hold with a margin for the flat timing of the top
+# port budgets move with the tree, so the constraints are read again before repair
+read_tree_constraints $sdc_func
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 6
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -8,7 +8,9 @@ set core_width [dbu_to_um [$core dx]]
 set core_height [dbu_to_um [$core dy]]
 puts [format "partition core %.3f x %.3f um" $core_width $core_height]
 
-# counter banks in four columns, pins facing the shared channels
+# Counter banks in four columns, pins facing the shared channels. Stacked banks keep a
+# gap, because a pin at a bank's bottom edge cannot be reached beside the obstruction of
+# the bank below.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -39,7 +41,7 @@ foreach entry $banks {
   set column [expr {$position / $per_column}]
   set row [expr {$position % $per_column}]
   set x [lindex $column_x $column]
-  set y [expr {$row * $macro_height}]
+  set y [expr {$row * ($macro_height + $bank_gap)}]
   place_fixed_macro $inst $x $y [lindex $column_orient $column]
   remove_rows_in [expr {$x - $macro_halo}] [expr {$y - $macro_halo}] \
     [expr {$x + $macro_width + $macro_halo}] [expr {$y + $macro_height + $macro_halo}]

@@ -10,6 +10,7 @@ set core_sites 3095
 set bank_pattern {bank\D{0,3}(\d+)}
 set bank_columns 4
 set bank_channel_width 29.16
+set bank_gap [expr {12 * $macro_track_pitch}]
 set macro_halo 2.0
 set min_row_width 1.08
 set pin_layer M5
@@ -21,6 +22,10 @@ set pin_regions {
 }
 set centre_pins {clk}
 
+# abstract: windows in the pin layer's obstruction, so that the top reaches the pins
+set pin_window_margin 0.1
+set pin_window_depth 0.3
+
 # power grid
 set supply_pin_layer M6
 set rail_width 0.018
@@ -30,12 +35,19 @@ set strap_m6 {0.288 0.096 4.32 2.16}
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_adjustments {M2-M3 0.3 M4-M6 0.2}
 
 # placement
 set place_density 0.62
 
 # clock tree, out of the 120 ps that the core clock may spread across the hierarchy
 set clock_skew 40
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# repair margins; hold keeps room for flat timing across the hierarchy
+set setup_margin 5
+set hold_margin 6
 
 # scan
 set scan_enable_source {port scan_en}

@@ -4,8 +4,17 @@ set part_width [dbu_to_um [$partition getWidth]]
 set part_height [dbu_to_um [$partition getHeight]]
 
 # outline from the partition array, the two bands and the channels
-set core_width [expr {$west_band_width + 2 * $part_width + $channel_width + $east_band_width}]
-set core_height [expr {2 * $part_height + $channel_width}]
+# Partition origins lie on the pitch of the pins' tracks, so the west band and both channels
+# grow to the next whole pitch.
+set track_pitch $macro_track_pitch
+set west_band [expr {ceil(($core_margin + $west_band_width) / $track_pitch) * $track_pitch - $core_margin}]
+set column_step [expr {ceil(($part_width + $channel_width) / $track_pitch) * $track_pitch}]
+set row_step [expr {ceil(($part_height + $channel_width) / $track_pitch) * $track_pitch}]
+set channel_x_width [expr {$column_step - $part_width}]
+set channel_y_width [expr {$row_step - $part_height}]
+puts [format "channels %.3f um (vertical) and %.3f um (horizontal)" $channel_x_width $channel_y_width]
+set core_width [expr {ceil(($west_band + $column_step + $part_width + $east_band_width) / $site_width) * $site_width}]
+set core_height [expr {ceil(($row_step + $part_height) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
@@ -42,18 +51,18 @@ foreach entry [lsort -integer -index 0 $partitions] {
   lassign $entry index inst
   set column [expr {$index % 2}]
   set row [expr {$index / 2}]
-  set x [expr {$core_x1 + $west_band_width + $column * ($part_width + $channel_width)}]
-  set y [expr {$core_y1 + $row * ($part_height + $channel_width)}]
+  set x [snap_to_pitch [expr {$core_x1 + $west_band + $column * $column_step}] $track_pitch]
+  set y [snap_to_pitch [expr {$core_y1 + $row * $row_step}] $track_pitch]
   place_fixed_macro $inst $x $y [expr {$row == 0 ? "R0" : "MX"}]
   remove_rows_in [expr {$x - $partition_halo}] [expr {$y - $partition_halo}] \
     [expr {$x + $part_width + $partition_halo}] [expr {$y + $part_height + $partition_halo}]
 }
 
 # channels between the partitions, the vertical one soft-blocked so that only repeaters go there
-set channel_x1 [expr {$core_x1 + $west_band_width + $part_width}]
-set channel_x2 [expr {$channel_x1 + $channel_width}]
+set channel_x1 [expr {$core_x1 + $west_band + $part_width}]
+set channel_x2 [expr {$channel_x1 + $channel_x_width}]
 set channel_y1 [expr {$core_y1 + $part_height}]
-set channel_y2 [expr {$channel_y1 + $channel_width}]
+set channel_y2 [expr {$channel_y1 + $channel_y_width}]
 create_blockage -region [list $channel_x1 $core_y1 $channel_x2 $channel_y1] -soft
 create_blockage -region [list $channel_x1 $channel_y2 $channel_x2 $core_y2] -soft
 
@@ -72,7 +81,7 @@ set sram [$db findMaster $sram_master]
 set macro_width [dbu_to_um [$sram getWidth]]
 set macro_height [dbu_to_um [$sram getHeight]]
 set south_y $core_y1
-set north_y [expr {$keepout_y1 - $keepout_gap - $macro_height}]
+set north_y [expr {floor(($keepout_y1 - $keepout_gap - $macro_height) / $macro_track_pitch) * $macro_track_pitch}]
 foreach {patterns y} [list $list_store_macros $south_y $queue_macros $north_y] {
   set pair {}
   foreach inst [$block getInsts] {
@@ -121,12 +130,12 @@ foreach inst [$block getInsts] {
   set top_area [expr {$top_area + $area / 1e6}]
 }
 set east_area [expr {($core_x2 - $band_x1 - $partition_halo) * ($south_region_height + $north_region_height)}]
-set west_height [expr {($top_area / $starting_utilization - $east_area) / ($west_band_width - $partition_halo)}]
+set west_height [expr {($top_area / $starting_utilization - $east_area) / ($west_band - $partition_halo)}]
 set west_height [expr {max(0.0, min($core_y2 - $core_y1, ceil($west_height / $row_height) * $row_height))}]
 set west_y1 [expr {$core_y2 - $west_height}]
 puts [format "top cells and macros %.1f um2, west band %.2f um tall from its north end" $top_area $west_height]
 if {$west_y1 > $core_y1} {
-  set west_x2 [expr {$core_x1 + $west_band_width}]
+  set west_x2 [expr {$core_x1 + $west_band}]
   create_blockage -region [list $core_x1 $core_y1 $west_x2 $west_y1]
   remove_rows_in $core_x1 $core_y1 $west_x2 $west_y1
 }
@@ -158,10 +167,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend own_scan_ports [get_ports "scan_in\[[expr {$scan_first_port + $chain}]\]"]
   lappend own_scan_ports [get_ports "scan_out\[[expr {$scan_first_port + $chain}]\]"]
 }
-set own_scan_x2 [expr {$core_x1 + $west_band_width + $own_scan_reach}]
+set own_scan_x2 [expr {$core_x1 + $west_band + $own_scan_reach}]
 set_io_pin_constraint -pin_names $own_scan_ports -region [format $region_format top $die_x1 $own_scan_x2]
 set_io_pin_constraint -pin_names [get_ports $axi_pins] \
-  -region [format $region_format top $own_scan_x2 [expr {$core_x1 + $west_band_width + $axi_reach}]]
+  -region [format $region_format top $own_scan_x2 [expr {$core_x1 + $west_band + $axi_reach}]]
 set_io_pin_constraint -pin_names [get_ports $clock_pins] \
   -region [format $region_format top $channel_x1 $channel_x2]
 set partition_scan_in {}

@@ -53,12 +53,21 @@ set bump_pad 16.0
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustments {M2-M7 0.1}
 
 # placement, dense so that cells stay near their macros and pins in the few rows
 set place_density 0.80
 
 # clock tree, out of the 120 ps that the core clock may spread across the hierarchy
 set clock_skew 40
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set forwarded_clock_port axi_aclk
+set port_buffer BUFx4_ASAP7_75t_SL
+
+# repair margins; hold keeps room for flat timing across the hierarchy
+set setup_margin 5
+set hold_margin 6
 
 # scan
 set scan_enable_source {pin scan_en pfr_part}

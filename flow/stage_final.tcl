@@ -1,0 +1,26 @@
+set flow_dir $::env(PROJECT_ROOT)/flow
+source $flow_dir/kit.tcl
+source $flow_dir/common.tcl
+source $flow_dir/$::env(BLOCK)/setup.tcl
+
+read_views SS
+read_db eco.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_tree_constraints $sdc_func
+
+# fill, then a last pass of the router over any wire that a decap cell now touches
+filler_placement $filler_cells
+global_connect
+check_placement
+detailed_route -output_drc final_drc.rpt -verbose 1
+check_antennas -report_file final_antennas.rpt
+
+# the database is written before extraction, which drops the router's patches
+save_stage final
+set physical_cells [concat $filler_cells $tap_master]
+write_verilog -remove_cells $physical_cells final.v
+write_sdc final.sdc
+
+read_routed_parasitics final.spef
+report_design_area
+report_stage_timing final
