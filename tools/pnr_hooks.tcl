@@ -9,3 +9,11 @@ proc report_by_register {report} {
 proc clock_tree_bounds {skew} {
   return [list -max_skew $skew]
 }
+
+# Repair on extracted routes: each round extracts, repairs, routes again and is
+# undone if it lost. The router's own antenna cure runs with it.
+proc repair_on_routes {setup_margin hold_margin} {
+  global rcx_rules
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rcx_rules]
+}

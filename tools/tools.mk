@@ -6,3 +6,4 @@ include tools/unit_top.mk
 include tools/unit_part.mk
 include tools/xprop.mk
 include tools/shift.mk
+include tools/flat.mk

@@ -1,0 +1,19 @@
+# flat timing across the hierarchy in the router's timer (laypnr), one session a mode and corner
+
+FLAT_BUILD := build/flat
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+FLAT_INPUTS := build/pfr_part/final.v build/pfr_part/final.spef build/pfr_top/final.v build/pfr_top/final.spef \
+  scripts/flat_timing.tcl constraints/pfr_top_func.sdc constraints/pfr_top_shift.sdc constraints/pfr_top_common.sdc
+
+$(FLAT_BUILD)/%.rpt: $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@.new \
+	  laypnr -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1 \
+	  || { tail -20 $(FLAT_BUILD)/$*.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: flat-timing
+
+# a session that left no summary line, or a negative slack that signoff/pending does not list, fails
+flat-timing: $(addprefix $(FLAT_BUILD)/,$(addsuffix .rpt,$(FLAT_SESSIONS)))
+	@python3 scripts/judge_flat.py signoff/pending $^
