@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Judges the flat timing reports: every session must give its summary line, and a negative
+slack passes only where signoff/pending lists it under flat_timing_MODE_CORNER_setup or _hold."""
+import sys
+
+
+def pending_keys(path):
+    keys = set()
+    try:
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and not fields[0].startswith("#"):
+                    keys.add(fields[0])
+    except FileNotFoundError:
+        pass
+    return keys
+
+
+def main():
+    pending = pending_keys(sys.argv[1])
+    failed = 0
+    for report in sys.argv[2:]:
+        with open(report) as handle:
+            first = handle.readline().split()
+        if len(first) != 11 or first[0] != "flat":
+            print(f"FAIL {report}: no summary line")
+            failed += 1
+            continue
+        mode, corner = first[1], first[2]
+        values = dict(zip(first[3::2], (float(value) for value in first[4::2])))
+        for check, key in (("setup", "setup_wns_ps"), ("hold", "hold_wns_ps")):
+            slack = values[key]
+            name = f"flat_timing_{mode}_{corner}_{check}"
+            if slack >= 0:
+                verdict = "PASS"
+            elif name in pending:
+                verdict = "OPEN"
+            else:
+                verdict = "FAIL"
+                failed += 1
+            print(f"{verdict} {name} {slack:.1f} ps")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
