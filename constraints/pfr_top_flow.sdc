@@ -15,8 +15,8 @@ foreach group {0 1 2 3 4} {
   create_generated_clock -name shift_g$group -source [get_ports scan_clk] -edges [list $edge [expr {$edge + 1}] [expr {$edge + 10}]] [get_pins -hierarchical *g_group?$group?.u_pulse_gate*/GCLK]
 }
 
-# the sampled scan enable loads only at the scan_clk fall that ends group 4's pulse, once in five cycles, as an assertion in the clock unit checks
-create_generated_clock -name shift_load -source [get_ports scan_clk] -edges {9 10 19} [get_pins -hierarchical *sampled_scan_en_q*/CLK]
+# the sampled scan enable register is a rising-edge flop behind an inverter, so its clock pin rises at the scan_clk fall that ends group 4's pulse; it loads once in five cycles, as an assertion in the clock unit checks
+create_generated_clock -name shift_load -source [get_ports scan_clk] -edges {10 11 20} [get_pins -hierarchical *sampled_scan_en_q*/CLK]
 
 set_clock_uncertainty -setup 22.23 [get_clocks core_clk]
 set_clock_uncertainty -setup 44.46 [get_clocks {axi_clk axi_aclk}]
@@ -36,8 +36,6 @@ foreach mux [get_cells -hierarchical *u_group_mux.u_mux] {
   set_data_check -fall_from [get_pins $name/B1] -to [get_pins $name/B2] -hold 0
   # a data check is timed on one edge, so setup moves to the next rising edge of the shift pulse
   set_multicycle_path 1 -setup -through [get_pins $name/B2]
-  # hold stays at the fall of the pulse in which the select changes
-  set_multicycle_path -1 -hold -through [get_pins $name/B2]
 }
 
 source [file join [file dirname [info script]] pfr_top_common.sdc]

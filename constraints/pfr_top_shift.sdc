@@ -10,8 +10,8 @@ foreach group {0 1 2 3 4} {
 # in shift the forwarded AXI clock carries the group 4 pulses
 create_generated_clock -name axi_aclk_shift -source [get_pins -hierarchical *u_axi_gate*/GCLK] -master_clock shift_g4 -divide_by 1 [get_ports axi_aclk]
 
-# the sampled scan enable loads only at the scan_clk fall that ends group 4's pulse, once in five cycles, as an assertion in the clock unit checks
-create_generated_clock -name shift_load -source [get_ports scan_clk] -edges {9 10 19} [get_pins -hierarchical *sampled_scan_en_q*/CLK]
+# the sampled scan enable register is a rising-edge flop behind an inverter, so its clock pin rises at the scan_clk fall that ends group 4's pulse; it loads once in five cycles, as an assertion in the clock unit checks
+create_generated_clock -name shift_load -source [get_ports scan_clk] -edges {10 11 20} [get_pins -hierarchical *sampled_scan_en_q*/CLK]
 
 set_clock_uncertainty -setup 60 [get_clocks scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks {shift_g* shift_load axi_aclk_shift}]
@@ -31,8 +31,6 @@ foreach mux [get_cells -hierarchical *u_group_mux.u_mux] {
   set_data_check -fall_from [get_pins $name/B1] -to [get_pins $name/B2] -hold 0
   # a data check is timed on one edge, so setup moves to the next rising edge of the shift pulse
   set_multicycle_path 1 -setup -through [get_pins $name/B2]
-  # hold stays at the fall of the pulse in which the select changes
-  set_multicycle_path -1 -hold -through [get_pins $name/B2]
 }
 
 source [file join [file dirname [info script]] pfr_top_common.sdc]
