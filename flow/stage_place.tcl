@@ -13,6 +13,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density
 scan_stitch $scan_chains $scan_first_port $scan_group scan_chains.txt
 
+# every port meets a buffer of its own before any logic
+buffer_ports -inputs -outputs
+
 global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
 repair_design

@@ -29,7 +29,7 @@ set pin_window_depth 0.3
 # power grid
 set supply_pin_layer M6
 set rail_width 0.018
-set strap_m5 {0.12 0.072 4.32 1.08}
+set strap_m5 {0.12 0.072 2.16 1.08}
 set strap_m6 {0.288 0.096 4.32 2.16}
 
 # routing
