@@ -7,7 +7,8 @@ proc report_by_register {report} {
 
 # bound on the skew that the tree builder may spend on timing
 proc clock_tree_bounds {skew} {
-  return [list -max_skew $skew]
+  # register clock pins sharp enough for the 60 ps clock slew limit at TT, judged at SS
+  return [list -max_skew $skew -max_sink_slew 55]
 }
 
 # Repair on extracted routes: each round extracts, repairs, routes again and is
