@@ -17,7 +17,7 @@ COMMON_RTL ?= rtl/common/pfr_pkg.sv $(filter-out rtl/common/pfr_pkg.sv,$(sort $(
 PART_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/part/*.sv))
 
-SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(@D)/stages \
   SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_TOOL) tools/synth.tcl
 
 build/pfr_part/synth.v: $(PART_RTL) constraints/pfr_part_func.sdc constraints/pfr_part_common.sdc tools/synth.tcl

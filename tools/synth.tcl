@@ -23,7 +23,8 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# inner stages guide the equivalence check, and leave the netlist unchanged
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 # reports beside the netlist
 set netlist $::env(SYNTH_NETLIST)

@@ -1,4 +1,4 @@
-# tool bindings: synthesis, place and route, simulation
+# tool bindings: synthesis, place and route, simulation, equivalence
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
@@ -7,3 +7,4 @@ include tools/unit_part.mk
 include tools/xprop.mk
 include tools/shift.mk
 include tools/flat.mk
+include tools/eqcheck.mk
