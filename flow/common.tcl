@@ -237,6 +237,12 @@ proc detach_clock_port {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set net [$bterm getNet]
   $bterm disconnect
+
+  # A net that keeps the port's name would be written out as the port itself, and
+  # the netlist would then join the buffer's input to its output.
+  if {[$net getName] eq $port} {
+    $net rename ${port}_tree
+  }
   return [list $port [$net getName]]
 }
 
