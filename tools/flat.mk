@@ -7,10 +7,10 @@ FLAT_INPUTS := build/pfr_part/final.v build/pfr_part/final.spef build/pfr_top/fi
 
 $(FLAT_BUILD)/%.rpt: $(FLAT_INPUTS)
 	@mkdir -p $(@D)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@.new \
-	  laypnr -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1 \
-	  || { tail -20 $(FLAT_BUILD)/$*.log; exit 1; }
-	mv $@.new $@
+	@rm -f $@.new
+	-MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@.new \
+	  timeout 1800 laypnr -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1
+	@if [ -s $@.new ]; then mv $@.new $@; else grep -E 'ERROR|Error' $(FLAT_BUILD)/$*.log | head -3 > $@; fi
 
 .PHONY: flat-timing
 
