@@ -25,6 +25,7 @@ ci:
 	$(call ci_step,xprop-rtl,$(MAKE) --no-print-directory xprop-rtl)
 	$(call ci_step,flow,$(MAKE) --no-print-directory final gds)
 	$(call ci_step,flow-results,python3 scripts/judge_flow.py pfr_part pfr_top)
+	$(call ci_step,targets,python3 scripts/check_targets.py pfr_part pfr_top)
 	$(call ci_step,part-early,signoff run signoff/pfr_part.toml --early $(PART)/place.def -j $(CI_JOBS) --out $(CI_OUT)/part-early)
 	$(call ci_step,top-early,signoff run signoff/pfr_top.toml --early $(TOP)/place.def -j $(CI_JOBS) --out $(CI_OUT)/top-early)
 	$(call ci_step,floorplan-check,$(MAKE) --no-print-directory check-floorplan)

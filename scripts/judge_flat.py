@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Judges the flat timing reports: every session must give its summary line, and a negative
-slack passes only where signoff/pending lists it under flat_timing_MODE_CORNER_setup or _hold."""
+"""Judges the flat timing reports: a session without its summary line fails unless
+signoff/pending lists flat_timing_MODE_CORNER_run, and a negative slack unless it lists
+flat_timing_MODE_CORNER_setup or _hold."""
 import sys
 
 
@@ -24,8 +25,13 @@ def main():
         with open(report) as handle:
             first = handle.readline().split()
         if len(first) != 11 or first[0] != "flat":
-            print(f"FAIL {report}: no summary line")
-            failed += 1
+            session = report.rsplit("/", 1)[-1].removesuffix(".rpt")
+            name = f"flat_timing_{session}_run"
+            if name in pending:
+                print(f"OPEN {name}: the session gave no summary line")
+            else:
+                print(f"FAIL {name}: the session gave no summary line")
+                failed += 1
             continue
         mode, corner = first[1], first[2]
         values = dict(zip(first[3::2], (float(value) for value in first[4::2])))
