@@ -2,6 +2,7 @@
 
 CI_OUT = $(BUILD)/ci
 CI_JOBS = 8
+comma := ,
 
 # each step is run even when an earlier one failed, and counted
 define ci_step
@@ -16,8 +17,8 @@ endef
 ci:
 	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT); touch $(CI_OUT)/passed $(CI_OUT)/failed
 	$(call ci_step,lock,signoff lock)
-	$(call ci_step,top-function,signoff run signoff/pfr_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/top-function)
-	$(call ci_step,part-function,signoff run signoff/pfr_part.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/part-function)
+	$(call ci_step,top-function,signoff run signoff/pfr_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(CI_JOBS) --out $(CI_OUT)/top-function)
+	$(call ci_step,part-function,signoff run signoff/pfr_part.toml --only lock$(comma)design$(comma)bench -j $(CI_JOBS) --out $(CI_OUT)/part-function)
 	$(call ci_step,macro-model,$(MAKE) --no-print-directory macro-test)
 	$(call ci_step,unit-top,$(MAKE) --no-print-directory unit-top)
 	$(call ci_step,unit-part,$(MAKE) --no-print-directory unit-part)
