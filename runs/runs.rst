@@ -63,3 +63,47 @@ macros. A record of each row sits beside this table.
      - not routed
      - see record
      - ``first_placement.rst``
+   * - signoff-part-1
+     - 60c030a
+     - pfr_part
+     - whole sign-off
+     - +23.3
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 9,037
+     - ``signoff_part_1.rst``
+   * - route-1
+     - 8f7833b
+     - pfr_part
+     - GDS
+     - +16.3
+     - 0
+     - +10.1 (FF)
+     - 67 edges over adjusted capacity
+     - 0
+     - 20,429 design area
+     - ``routed_flow.rst``
+   * - route-1
+     - 8f7833b
+     - pfr_top
+     - GDS
+     - -29.4
+     - -33.8
+     - +6.4 (FF)
+     - 1,140 edges over adjusted capacity
+     - 0
+     - see record
+     - ``routed_flow.rst``
+   * - signoff-part-2
+     - dcda9ed
+     - pfr_part
+     - whole sign-off
+     - +22.3
+     - 0
+     - +9.8
+     - n/a
+     - 0
+     - 9,049
+     - ``signoff_part_2.rst``

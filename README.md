@@ -11,28 +11,36 @@ level `pfr_top` holds the lanes, dispatch, feedback builder, list store,
 steering, an AXI4-Lite register file and the clock and test unit with its
 staggered shift clocks.
 
-![Placed top level (run place-1)](runs/pictures/pfr_top_place.png)
+![Routed top level (run route-1)](runs/pictures/pfr_top_final.png)
 
-The design is not signed off. It has reached placement at both levels.
+The design is not signed off. Both levels are routed to GDS with no router
+violation. The partition's whole sign-off run fails only its clock slew
+check (and the record that waits for a clean run); the top misses setup by
+29 ps on one scan path in functional mode. Open items stand in
+`signoff/pending`, and `runs/` has the record of each run.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock at SS | 741 ps | placed WNS +3.8 ps (partition), +85.8 ps (top), ideal clocks | place-1, 979b2ce |
-| Throughput | 8 records a cycle | 8.000 | bench workload, a74e091 |
-| List interval | 16 cycles at 16 banks | 16.000 | bench workload, a74e091 |
-| Cells, partition | 70,000 planned, 140,000 ceiling | 47,835 | synth-1, 979b2ce |
-| Cells, top's own | 32,000 planned, 64,000 ceiling | 12,672 | synth-1, 979b2ce |
+| Core clock at SS, partition | 741 ps, setup and hold clean at SS and FF | setup +22.3 ps, hold +9.8 ps (sign-off, both modes) | signoff-part-2, dcda9ed |
+| Core clock at SS, top | 741 ps | setup -29.4 ps at SS, hold +6.4 ps at FF (flow's final report) | route-1, 8f7833b |
+| Throughput | 8 records a cycle | 8.000 | bench workload, 7728f18 |
+| List interval | 16 cycles at 16 banks | 16.000 (32.000 at 8 banks) | bench workload, 7728f18 |
+| Cells, partition | 70,000 planned, 140,000 ceiling | 49,096 synthesized | signoff-part-2, dcda9ed |
+| Cells, top's own | 32,000 planned, 64,000 ceiling | 12,461 synthesized | synthesis at d107ac9 |
 | Starting utilization | 63% partition, 64% top | 63.01%, 63.99% | place-1, 979b2ce |
-| Plain channels | at most 12 um | 11.88 um | place-1, 979b2ce |
-| SLVT share | at most 32% of cells | 10.7% partition, 4.3% top (placed) | place-1, 979b2ce |
-| Setup and hold uncertainty | 3%, 8 ps | in the SDCs, early sign-off | not yet run in CI |
-| Hold buffers | under 7% of cell area | not measured (no clock tree yet) | |
-| Core clock skew across the hierarchy | 120 ps | not measured | |
-| Skew within a shift group | 60 ps | not measured | |
-| Static IR drop | 0.6% partition, 1.8% top at the workload | not measured | |
-| Sign-off | SIGNOFF PASS at both levels | not run beyond function and early checks | |
+| Plain channels | at most 12 um | 11.91 and 11.89 um | route-1, 8f7833b |
+| SLVT share | at most 32% of cells | 11.9% partition, 9.0% top | route-1, 8f7833b |
+| Hold buffers | under 7% of cell area | 5.2% partition, 3.8% top | route-1, 8f7833b |
+| Core clock skew across the hierarchy | 120 ps | 113.4 ps at the top to the partition clock pins; the partitions' own trees not added (flat timing did not run) | route-1, 8f7833b |
+| Skew within a shift group | 60 ps | 88.3 ps partition (macro clock pins included), 101.8 ps top: missed | route-1, 8f7833b |
+| Static IR drop, partition | 0.6% at the workload's load | 0.416% | signoff-part-2, dcda9ed |
+| Static IR drop, top | 1.8% at the workload's load | not yet measured | |
+| Clock pin slew at TT | 60 ps (sign-off) | 71.0 ps partition: missed | signoff-part-2, dcda9ed |
+| Shift through every chain | passes on the final netlists | 66,124 outputs compared, no mismatch | route-1, 8f7833b |
+| Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | route-1, 8f7833b |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL (clocks, record) | signoff-part-2, dcda9ed |
 
 ## Layout of the repository
 
@@ -53,10 +61,15 @@ The design is not signed off. It has reached placement at both levels.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks, the unit tests, the bench
-at 8 banks, the flow at full size through placement at both levels, early
-sign-off on each placed level and the floorplan check, and closes with a
-line of passed and failed steps. `make place` builds both levels through
-placement, and `make synth` only synthesizes.
+at 8 banks, the four-state reset check, the flow at full size through
+routing and GDS at both levels with a judge of its router violations and
+slack, the targets check, early sign-off on each placed level, the
+floorplan check, the four-state check and the shift simulation on the
+routed netlists, flat timing and the equivalence check, and closes with a
+line of passed and failed steps. A miss passes only where `signoff/pending`
+lists it. `make final gds` builds both levels, `make place` stops at
+placement and `make synth` only synthesizes. The whole sign-off of a level
+is `signoff run signoff/pfr_part.toml` (then `pfr_top.toml`).
 
 The project needs the machine's sign-off command `signoff` (it is the
 project's sign-off, and only SIGNOFF PASS counts as signed off), the ASAP7
