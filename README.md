@@ -28,7 +28,7 @@ check (and the record that waits for a clean run); the top misses setup by
 | Throughput | 8 records a cycle | 8.000 | bench workload, 7728f18 |
 | List interval | 16 cycles at 16 banks | 16.000 (32.000 at 8 banks) | bench workload, 7728f18 |
 | Cells, partition | 70,000 planned, 140,000 ceiling | 49,096 synthesized | signoff-part-2, dcda9ed |
-| Cells, top's own | 32,000 planned, 64,000 ceiling | 12,461 synthesized | synthesis at d107ac9 |
+| Cells, top's own | 32,000 planned, 64,000 ceiling | 12,461 synthesized | route-1, 8f7833b |
 | Starting utilization | 63% partition, 64% top | 63.01%, 63.99% | place-1, 979b2ce |
 | Plain channels | at most 12 um | 11.91 and 11.89 um | route-1, 8f7833b |
 | SLVT share | at most 32% of cells | 11.9% partition, 9.0% top | route-1, 8f7833b |
