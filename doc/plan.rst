@@ -558,3 +558,10 @@ running, with every macro counted at 3 mW. Shift load is a random-fill
 shift, taken over one group's 2 ns slot. Each group slot loads a different
 part of the grid, so the top's shift drop is analysed once for each of the
 five slots with that slot's activity, and the worst is held to the limit.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d107ac9, the last change that placement called
+for. Every later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, named in its commit.

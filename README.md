@@ -17,7 +17,9 @@ The design is not signed off. Both levels are routed to GDS with no router
 violation. The partition's whole sign-off run fails only its clock slew
 check (and the record that waits for a clean run); the top misses setup by
 29 ps on one scan path in functional mode. Open items stand in
-`signoff/pending`, and `runs/` has the record of each run.
+`signoff/pending`, and `runs/` has the record of each run. The RTL is
+frozen at commit d107ac9; a later RTL change needs a reason from a report,
+a review or a failing test.
 
 ## Targets
 
