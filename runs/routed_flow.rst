@@ -56,6 +56,10 @@ Earlier trials on the way to this run:
      - partition slew unchanged at 100 ps at SS, and the top's global
        route then overflowed at the crossing (137% near 161.9, 189.2 um)
      - reverted; the clock slew stays listed in ``signoff/pending``
+   * - Smaller clock sink clusters in the partition (16 sinks, 25 um)
+     - sign-off's clock slew at TT grew from 71.0 ps on 129 pins to 79.4 ps
+       on 213 pins, with setup +28.9 ps and hold +9.5 ps
+     - not taken
    * - Forwarded ``axi_aclk``
      - sign-off found a loop and two drivers on ``axi_aclk``
      - the tree's net kept the port's name when the port left it; it is now

@@ -107,3 +107,14 @@ macros. A record of each row sits beside this table.
      - 0
      - 9,049
      - ``signoff_part_2.rst``
+   * - signoff-top-1
+     - b73db31
+     - pfr_top
+     - whole sign-off
+     - -22.2
+     - -22.2
+     - -16.2 (shift, FF)
+     - n/a
+     - 0
+     - 2,713
+     - ``signoff_top_1.rst``

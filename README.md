@@ -15,8 +15,10 @@ staggered shift clocks.
 
 The design is not signed off. Both levels are routed to GDS with no router
 violation. The partition's whole sign-off run fails only its clock slew
-check (and the record that waits for a clean run); the top misses setup by
-29 ps on one scan path in functional mode. Open items stand in
+check (and the record that waits for a clean run). The top's whole run
+fails slack (-22 ps setup on one scan path, -16 ps hold on AXI ports in
+shift), clock slew, static drop, gate-level simulation and the checks
+that wait on the partition. Open items stand in
 `signoff/pending`, and `runs/` has the record of each run. The RTL is
 frozen at commit d107ac9; a later RTL change needs a reason from a report,
 a review or a failing test.
@@ -38,11 +40,11 @@ a review or a failing test.
 | Core clock skew across the hierarchy | 120 ps | 113.4 ps at the top to the partition clock pins; the partitions' own trees not added (flat timing did not run) | route-1, 8f7833b |
 | Skew within a shift group | 60 ps | 88.3 ps partition (macro clock pins included), 101.8 ps top: missed | route-1, 8f7833b |
 | Static IR drop, partition | 0.6% at the workload's load | 0.416% | signoff-part-2, dcda9ed |
-| Static IR drop, top | 1.8% at the workload's load | not yet measured | |
+| Static IR drop, top | 1.8% at the workload's load | 2.51% VDD, 2.03% VSS, fed over the M9 straps: missed | signoff-top-1, b73db31 |
 | Clock pin slew at TT | 60 ps (sign-off) | 71.0 ps partition: missed | signoff-part-2, dcda9ed |
 | Shift through every chain | passes on the final netlists | 66,124 outputs compared, no mismatch | route-1, 8f7833b |
 | Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | route-1, 8f7833b |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL (clocks, record) | signoff-part-2, dcda9ed |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL (clocks, record); top FAIL (slack, clocks, gatesim, ir, levels, record) | signoff-part-2, dcda9ed; signoff-top-1, b73db31 |
 
 ## Layout of the repository
 
