@@ -33,8 +33,9 @@ First review
      - RTL assertion in the clock and test unit (a unit test forces a bad
        load and sees it fire), bench run ``scan``, the shift simulation on
        the placed netlists, shift-mode timing at SS and FF
-     - assertion, bench run and shift simulation pass; shift timing not
-       yet run
+     - assertion, bench run and shift simulation pass; in the top's first
+       sign-off the scan enable paths meet setup and hold in shift at SS
+       and FF, while hold at some AXI ports in shift is open
    * - R2
      - The keep-out forces a 50 um column, so the top starts at 29 to 36%
        utilization.
@@ -50,7 +51,8 @@ First review
      - The project's overwrite model, named as the macro model in every
        sign-off configuration.
      - unit test ``tests/unit/macro``, the bench on RTL and netlists
-     - unit test and RTL bench pass; netlist runs not yet made
+     - unit test, RTL bench and the partition's gate-level runs pass; the
+       top's gate-level runs are open
    * - R4
      - A lookup after a core reset reads a list word that was never
        written.
@@ -91,7 +93,7 @@ First review
      - The top copies the configuration onto the core clock next to each
        partition, and status comes back the same way.
      - flat timing across the hierarchy, bench run ``registers``
-     - bench run passes; flat timing not yet run on routed levels
+     - bench run passes; flat timing does not run yet (listed open)
    * - R9
      - The partition outline rested on 0.09 um2 a cell.
      - moderate
@@ -128,7 +130,8 @@ Second review
        pulse, when every group clock is low, and each multiplexer select
        has a clock-gating check in shift.
      - bench run ``scan``, the shift simulation, shift-mode gating checks
-     - bench run and shift simulation pass; gating slack not yet run
+     - bench run and shift simulation pass; the gating checks meet setup
+       and hold in the top's first sign-off
    * - S2
      - A sender that keeps its credits through a core reset holds 13
        credits for 8 entries and later overflows the lane buffer.
