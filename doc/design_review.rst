@@ -34,8 +34,8 @@ First review
        load and sees it fire), bench run ``scan``, the shift simulation on
        the placed netlists, shift-mode timing at SS and FF
      - assertion, bench run and shift simulation pass; in the top's first
-       sign-off the scan enable paths meet setup and hold in shift at SS
-       and FF, while hold at some AXI ports in shift is open
+       sign-off shift setup passes at SS and FF, and the shift hold misses
+       are reported at AXI ports
    * - R2
      - The keep-out forces a 50 um column, so the top starts at 29 to 36%
        utilization.
@@ -130,8 +130,9 @@ Second review
        pulse, when every group clock is low, and each multiplexer select
        has a clock-gating check in shift.
      - bench run ``scan``, the shift simulation, shift-mode gating checks
-     - bench run and shift simulation pass; the gating checks meet setup
-       and hold in the top's first sign-off
+     - bench run and shift simulation pass; the gating checks meet setup in
+       the top's first sign-off, whose shift hold misses are reported at AXI
+       ports
    * - S2
      - A sender that keeps its credits through a core reset holds 13
        credits for 8 entries and later overflows the lane buffer.
