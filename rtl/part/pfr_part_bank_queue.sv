@@ -24,6 +24,15 @@ module pfr_part_bank_queue
   logic [BANK_QUEUE_DEPTH-1:0] placed;
   logic [2:0] tail;
 
+  // the checks start at the first reset, because a random power-up state need not meet them
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // multi-write into consecutive places behind the tail
   for (genvar place = 0; place < BANK_QUEUE_DEPTH; place++) begin : g_place
     logic [NUM_LANES-1:0] select;
@@ -59,7 +68,7 @@ module pfr_part_bank_queue
 
     assign entry[place] = stored;
 
-    select_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    select_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       !(placed[place] && !place_load));
   end
 
@@ -99,10 +108,10 @@ module pfr_part_bank_queue
 
   assign waiting = |held;
 
-  overflow_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  overflow_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !write_commit || 5'(write_count) <= 5'(free));
 
-  underflow_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  underflow_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(read && !waiting));
 
 endmodule

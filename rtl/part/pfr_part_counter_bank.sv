@@ -181,7 +181,16 @@ module pfr_part_counter_bank
     .rdata(read_data)
   );
 
-  write_slot_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // the checks start at the first reset, because a random power-up state need not meet them
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  write_slot_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(op2_valid && (rank_read || sweep_write)));
 
 endmodule

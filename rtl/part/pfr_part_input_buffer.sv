@@ -98,7 +98,16 @@ module pfr_part_input_buffer
     end
   end
 
-  record_loss_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // the checks start at the first reset, because a random power-up state need not meet them
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  record_loss_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(push && !pop && count == 4'(INPUT_BUFFER_BEATS)));
 
 endmodule

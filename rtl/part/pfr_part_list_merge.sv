@@ -137,7 +137,16 @@ module pfr_part_list_merge
     result_fraction <= {pop_fraction, result_fraction[LIST_ENTRIES-1:1]};
   end
 
-  load_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // the checks start at the first reset, because a random power-up state need not meet them
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  load_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(load && (busy || result_valid)));
 
 endmodule

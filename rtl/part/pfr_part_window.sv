@@ -151,7 +151,16 @@ module pfr_part_window
     line_parity <= {line_parity[LINE_LENGTH-2:0], !parity};
   end
 
-  outstanding_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // the checks start at the first reset, because a random power-up state need not meet them
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  outstanding_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(list_taken && outstanding == 0 && !start));
 
 endmodule
