@@ -219,16 +219,48 @@ proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# each macro goes on the leaf net of the nearest register that the same root reaches
+# A macro's clock pin loads a leaf as much as a dozen registers do, so each macro gets a
+# buffer of its own, fed from the net that drives the leaf of the nearest register, and
+# placed beside that register so that it arrives with the registers.
 proc hang_macro_clocks {detached} {
+  global macro_clock_buffer
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $macro_clock_buffer]
   foreach entry $detached {
     lassign $entry name root
     set iterm [[$block findInst $name] findITerm clk]
-    lassign [nearest_leaf [$block findNet $root] {*}[box_centre [$iterm getBBox]]] net distance
+    lassign [box_centre [$iterm getBBox]] x y
+    lassign [nearest_leaf [$block findNet $root] $x $y] leaf distance
+    set parent [leaf_input $leaf]
+    if {$parent eq "NULL"} {
+      $iterm connect $leaf
+      puts [format "  %s clock on %s, %.1f um from its register" $name [$leaf getName] $distance]
+      continue
+    }
+
+    set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
+    $buffer setLocation {*}[nearest_leaf_location $leaf $x $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts [format "  %s clock on %s, %.1f um from its register" $name [$net getName] $distance]
+    puts [format "  %s clock buffered from %s, %.1f um from its register" $name [$parent getName] $distance]
   }
+}
+
+# the input net of the buffer that drives a leaf, or NULL where no buffer drives it
+proc leaf_input {leaf} {
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    return [[$inst findITerm A] getNet]
+  }
+  return NULL
 }
 
 # A forwarded clock port leaves the tree builder's net, which does not balance ports, and

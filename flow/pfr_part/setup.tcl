@@ -44,6 +44,7 @@ set place_density 0.62
 set clock_skew 40
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
 
 # repair margins; hold keeps room for flat timing across the hierarchy
 set setup_margin 5

@@ -62,12 +62,13 @@ set place_density 0.80
 set clock_skew 40
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set forwarded_clock_port axi_aclk
 set port_buffer BUFx4_ASAP7_75t_SL
 
 # repair margins; hold keeps room for flat timing across the hierarchy
 set setup_margin 5
-set hold_margin 6
+set hold_margin 15
 
 # scan
 set scan_enable_source {pin scan_en pfr_part}
