@@ -72,7 +72,7 @@ set_output_delay -clock axi_aclk -max 590 $axi_outputs
 set_output_delay -clock axi_aclk -min 0 $axi_outputs
 
 # scan chains, in capture against the core clock and in shift against their own group clock
-set_input_delay {*}$core -max 100 [get_ports scan_in[*]]
+set_input_delay {*}$core -max 0 [get_ports scan_in[*]]
 set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core -max 100 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
@@ -86,6 +86,15 @@ foreach group {0 1 2 3 4} {
   set_output_delay {*}$group_clock -max 4000 -add_delay $chain_outputs
   set_output_delay {*}$group_clock -min 0 -add_delay $chain_outputs
 }
+
+# functional ports in shift, held by the tester against the group 4 registers behind them, so that hold is repaired in both modes
+set shift_inputs [get_ports {rec_valid[*] rec_data[*] rl_valid rl_data[*] fb_ready steer_req_valid steer_req_leaf[*] steer_req_entropy[*] steer_req_tag[*] axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set shift_outputs [get_ports {rec_credit[*] fb_valid fb_data[*] steer_req_ready steer_rsp_valid steer_rsp_path[*] steer_rsp_hit steer_rsp_tag[*] axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set top_group [at_mean_arrival shift_g4]
+set_input_delay {*}$top_group -max 4000 -add_delay $shift_inputs
+set_input_delay {*}$top_group -min 0 -add_delay $shift_inputs
+set_output_delay {*}$top_group -max 4000 -add_delay $shift_outputs
+set_output_delay {*}$top_group -min 0 -add_delay $shift_outputs
 
 # scan enable, sampled in the clock unit
 set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports scan_en]

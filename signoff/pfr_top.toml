@@ -38,7 +38,7 @@ macro_mw.fakeram_256x64 = 3.0
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.1]
+input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.1]
 
 [[timing.port]]
