@@ -32,7 +32,7 @@ ci:
 	$(call ci_step,floorplan-check,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,xprop-netlist,$(MAKE) --no-print-directory xprop-netlist XPROP_PART_NETLIST=$(PART)/final.v XPROP_TOP_NETLIST=$(TOP)/final.v)
 	$(call ci_step,shift-sim,$(MAKE) --no-print-directory shift-sim SHIFT_STAGE=final)
-	$(call ci_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call ci_step,flat-timing,$(MAKE) --no-print-directory -j 4 flat-timing)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory eqcheck)
 	@echo "$$(wc -l < $(CI_OUT)/passed) passed, $$(wc -l < $(CI_OUT)/failed) failed"
 	@[ ! -s $(CI_OUT)/failed ]

@@ -8,10 +8,6 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set report $::env(REPORT)
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $sram_lefs] {
-  read_lef $lef
-}
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
@@ -28,6 +24,10 @@ foreach instance [get_cells u_part*] {
 set ::clock_tree_built 1
 read_sdc $root/constraints/pfr_top_$mode.sdc
 set_propagated_clock [all_clocks]
+
+# on-chip variation, as sign-off times it
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
