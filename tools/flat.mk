@@ -1,4 +1,5 @@
-# flat timing across the hierarchy in the router's timer (laypnr), one session a mode and corner
+# Flat timing across the hierarchy, one session a mode and corner. laypnr stops at
+# read_spef -path (STA-0276), so OpenSTA's own sta runs it.
 
 FLAT_BUILD := build/flat
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
@@ -9,7 +10,7 @@ $(FLAT_BUILD)/%.rpt: $(FLAT_INPUTS)
 	@mkdir -p $(@D)
 	@rm -f $@.new
 	-MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@.new \
-	  timeout 1800 laypnr -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1
+	  timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1
 	@if [ -s $@.new ]; then mv $@.new $@; else grep -E 'ERROR|Error' $(FLAT_BUILD)/$*.log | head -3 > $@; fi
 
 .PHONY: flat-timing
