@@ -179,6 +179,20 @@ $(eval $(call routed_stages,$(TOP),$(TOP_SDC),pfr_top))
 $(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds $(PART)/pfr_part.lef flow/merge_gds.py
 	$(call merge_gds,$(TOP),pfr_top,$(CURDIR)/$(PART)/pfr_part.lef,$(PART)/final.gds)
 
+# sign-off's power sources from the bumps; bump-sources renews the committed file, and
+# check-bump-sources fails where it no longer matches the grid
+BUMP_SOURCES = signoff/pfr_top.bumps.toml
+BUMP_INPUTS = $(TOP)/floorplan.odb $(TOP)/final.def scripts/bump_sources.py flow/pfr_top/setup.tcl
+
+.PHONY: bump-sources check-bump-sources
+
+bump-sources: $(BUMP_INPUTS)
+	python3 scripts/bump_sources.py $(TOP)/bumps.txt $(TOP)/final.def flow/pfr_top/setup.tcl $(BUMP_SOURCES)
+
+check-bump-sources: $(BUMP_INPUTS)
+	python3 scripts/bump_sources.py $(TOP)/bumps.txt $(TOP)/final.def flow/pfr_top/setup.tcl $(BUILD)/pfr_top.bumps.toml
+	cmp $(BUILD)/pfr_top.bumps.toml $(BUMP_SOURCES)
+
 # floorplan and scan targets, on each level's floorplan and placed design; every
 # check runs, and the target fails if any of them failed
 define check_level

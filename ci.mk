@@ -29,6 +29,7 @@ ci:
 	$(call ci_step,targets,python3 scripts/check_targets.py pfr_part pfr_top)
 	$(call ci_step,part-early,signoff run signoff/pfr_part.toml --early $(PART)/place.def -j $(CI_JOBS) --out $(CI_OUT)/part-early)
 	$(call ci_step,top-early,signoff run signoff/pfr_top.toml --early $(TOP)/place.def -j $(CI_JOBS) --out $(CI_OUT)/top-early)
+	$(call ci_step,bump-sources,$(MAKE) --no-print-directory check-bump-sources)
 	$(call ci_step,floorplan-check,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,xprop-netlist,$(MAKE) --no-print-directory xprop-netlist XPROP_PART_NETLIST=$(PART)/final.v XPROP_TOP_NETLIST=$(TOP)/final.v)
 	$(call ci_step,shift-sim,$(MAKE) --no-print-directory shift-sim SHIFT_STAGE=final)

@@ -1,4 +1,4 @@
-include = "signoff/pfr_top.limits.toml"
+include = ["signoff/pfr_top.limits.toml", "signoff/pfr_top.bumps.toml"]
 design = "design.json"
 
 [files]
