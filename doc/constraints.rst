@@ -150,7 +150,9 @@ then have a constant clock and are not left unclocked. At the partition the
 only case analysis is ``scan_en`` = 0 in ``func``.
 
 The flow files hold no case analysis on ``test_mode`` or ``scan_en``, so the
-repair steps see the shift paths and fix their hold. ``test_mode`` is cut
+repair steps see the shift paths and fix their hold. The top's flow file also
+gives the functional ports their shift delays against ``shift_g4``, beside the
+functional ones, because hold at the AXI inputs missed in shift without them. ``test_mode`` is cut
 there, because it is static and set before any clock runs. At the partition
 the flow file has the core clock alone, because the scan paths share its
 tree and its edge. ``scan_en`` is then given 220 ps against the core clock,
@@ -183,7 +185,11 @@ Top port budgets
      - func
      - ``axi_aclk``
      - 0 to 590
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``
+     - func
+     - ``core_clk``
+     - 0
+   * - ``scan_out``
      - func
      - ``core_clk``
      - 0 to 100
@@ -201,8 +207,10 @@ Top port budgets
      - 0 to 4000
 
 The scan ports carry no data in ``func``, but the last flip-flop of a chain
-still toggles in capture, so they keep a small budget there rather than a
-cut. In shift every functional port register belongs to group 4, and the
+still toggles in capture, so they stay timed there rather than cut. The tester
+holds ``scan_in`` in ``func``, so its delay is 0 from the port registers' mean
+arrival. A 100 ps delay there cost 22 ps of setup on a scan input that runs
+about 190 um to its partition pin with hold buffers on it. In shift every functional port register belongs to group 4, and the
 tester holds functional inputs with the timing of the scan ports.
 
 ``scan_en`` may change up to 4 ns after the ``scan_clk`` rising edge that

@@ -225,6 +225,14 @@ four partition clock pins are equidistant from the unit, and the top's tree
 is balanced against them so that skew across the hierarchy stays within
 120 ps.
 
+SRAM clock pins are taken off the tree before it is built, because the tree
+builder would put them on a tree of their own that arrives far from the
+registers. Each is then driven by a buffer of its own (``BUFx8``), fed from
+the net that drives the leaf of the nearest register and placed beside that
+register, so it arrives with the registers. A macro's clock pin loads as
+much as a dozen registers, and a leaf that also drove one missed the 60 ps
+clock slew limit.
+
 The AXI clock is the group 4 clock passed by a clock gate whose enable
 toggles every core cycle, so it rises with a core edge and shares the core
 tree. It is forwarded on ``axi_aclk``, and the AXI budgets count from that
