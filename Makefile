@@ -6,6 +6,7 @@ TOP = $(BUILD)/pfr_top
 
 PART_SDC = constraints/pfr_part_flow.sdc constraints/pfr_part_common.sdc
 TOP_SDC = constraints/pfr_top_flow.sdc constraints/pfr_top_common.sdc
+TOP_SHIFT_SDC = constraints/pfr_top_shift.sdc constraints/pfr_top_common.sdc
 FLOW_COMMON = flow/kit.tcl flow/common.tcl flow/scan.tcl tools/pnr.mk $(PNR_HOOKS)
 PART_VIEWS = $(PART)/pfr_part.lef $(PART)/pfr_part.SS.lib $(PART)/pfr_part.TT.lib $(PART)/pfr_part.FF.lib
 
@@ -71,17 +72,20 @@ define session
 	  || { tail -30 $(7).log; exit 1; }
 endef
 
-# Clock tree, routing, ECO and fill of a level: (level folder, constraints, block).
-# Repairs run at the slow corner, hold once more at the fast one in a session of its
-# own, and each stage is reported at both corners, one a session.
+# Clock tree, routing, ECO and fill of a level: (level folder, constraints, block,
+# shift constraints). Repairs run at the slow corner, hold once more at the fast one in
+# a session of its own, and where shift constraints are given, once more against them,
+# since the flow's own constraints cannot hold both modes' port delays on one register.
+# Each stage is reported at both corners, one a session.
 define routed_stages
-$(1)/clock.sum: $(1)/place.odb $(2) $(FLOW_COMMON) flow/stage_clock.tcl flow/stage_hold.tcl flow/stage_report.tcl \
+$(1)/clock.sum: $(1)/place.odb $(2) $(4) $(FLOW_COMMON) flow/stage_clock.tcl flow/stage_hold.tcl flow/stage_report.tcl \
     flow/$(3)/setup.tcl flow/$(3)/clock.tcl FORCE
 	$$(inputs_sum)
 
 $(1)/clock.odb: $(1)/clock.sum
 	$$(call session,$(1),$(2),clock,SS,place,clock_slow,clock)
 	$$(call session,$(1),$(2),hold,FF,clock_slow,clock,clock_hold)
+	$(if $(4),$$(call session,$(1),$(4),hold,FF,clock,clock,clock_hold_shift))
 	$$(call session,$(1),$(2),report,SS,clock,,clock_reportSS)
 	$$(call session,$(1),$(2),report,FF,clock,,clock_reportFF)
 
@@ -93,13 +97,14 @@ $(1)/route.odb: $(1)/route.sum
 	$$(call session,$(1),$(2),report,SS,route,,route_reportSS)
 	$$(call session,$(1),$(2),report,FF,route,,route_reportFF)
 
-$(1)/eco.sum: $(1)/route.odb $(2) $(FLOW_COMMON) flow/stage_eco.tcl flow/stage_hold.tcl flow/stage_report.tcl \
+$(1)/eco.sum: $(1)/route.odb $(2) $(4) $(FLOW_COMMON) flow/stage_eco.tcl flow/stage_hold.tcl flow/stage_report.tcl \
     flow/$(3)/setup.tcl flow/$(3)/eco.tcl FORCE
 	$$(inputs_sum)
 
 $(1)/eco.odb: $(1)/eco.sum
 	$$(call session,$(1),$(2),eco,SS,route,eco_slow,eco)
 	$$(call session,$(1),$(2),hold,FF,eco_slow,eco,eco_hold)
+	$(if $(4),$$(call session,$(1),$(4),hold,FF,eco,eco,eco_hold_shift))
 	$$(call session,$(1),$(2),report,SS,eco,,eco_reportSS)
 	$$(call session,$(1),$(2),report,FF,eco,,eco_reportFF)
 
@@ -174,7 +179,7 @@ $(TOP)/place.sum: $(TOP)/floorplan.odb $(TOP_SDC) $(FLOW_COMMON) flow/stage_plac
 $(TOP)/place.odb: $(TOP)/place.sum
 	$(call stage,$(TOP),$(TOP_SDC),place)
 
-$(eval $(call routed_stages,$(TOP),$(TOP_SDC),pfr_top))
+$(eval $(call routed_stages,$(TOP),$(TOP_SDC),pfr_top,$(TOP_SHIFT_SDC)))
 
 $(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds $(PART)/pfr_part.lef flow/merge_gds.py
 	$(call merge_gds,$(TOP),pfr_top,$(CURDIR)/$(PART)/pfr_part.lef,$(PART)/final.gds)
