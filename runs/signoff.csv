@@ -1,0 +1,17 @@
+name,figure,value
+pfr_part,bench_counter_banks,16
+pfr_part,bench_cycles,2682
+pfr_part,bench_list_interval_cycles,16
+pfr_part,bench_records_per_cycle,8
+pfr_part,cell_area_um2,8971.07
+pfr_part,core_area_um2,30053.3
+pfr_part,die_area_um2,30053.3
+pfr_part,excepted_endpoints,0
+pfr_part,exceptions,1
+pfr_part,hold_slack_ns,0.009301
+pfr_part,period_ns,0.741
+pfr_part,power_mw,132.534
+pfr_part,setup_slack_ns,0.026673
+pfr_part,synth_cells,49096
+pfr_part,timed_endpoints,53713
+pfr_part,wire_length_um,565058
