@@ -43,20 +43,15 @@ source [file join [file dirname [info script]] pfr_top_common.sdc]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# Hold on the core-clock inputs is repaired against a minimum input delay 40 ps early. The reference register
-# sits at the mean arrival of the top's own sinks here; across the hierarchy (flat timing) the partitions' own
-# registers join the mean and its reference moves later, which took 22 ps off these paths' hold at FF.
-set input_hold_early 40
-
 # record lanes, west edge
 set_input_delay {*}$core -max 370 [get_ports {rec_valid[*] rec_data[*]}]
-set_input_delay {*}$core -min -$input_hold_early [get_ports {rec_valid[*] rec_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {rec_valid[*] rec_data[*]}]
 set_output_delay {*}$core -max 370 [get_ports rec_credit[*]]
 set_output_delay {*}$core -min 0 [get_ports rec_credit[*]]
 
 # received lists and feedback messages, east edge
 set_input_delay {*}$core -max 330 [get_ports {rl_valid rl_data[*] fb_ready}]
-set_input_delay {*}$core -min -$input_hold_early [get_ports {rl_valid rl_data[*] fb_ready}]
+set_input_delay {*}$core -min 0 [get_ports {rl_valid rl_data[*] fb_ready}]
 set_output_delay {*}$core -max 330 [get_ports {fb_valid fb_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {fb_valid fb_data[*]}]
 
@@ -64,7 +59,7 @@ set_output_delay {*}$core -min 0 [get_ports {fb_valid fb_data[*]}]
 set steer_inputs [get_ports {steer_req_valid steer_req_leaf[*] steer_req_entropy[*] steer_req_tag[*]}]
 set steer_outputs [get_ports {steer_req_ready steer_rsp_valid steer_rsp_path[*] steer_rsp_hit steer_rsp_tag[*]}]
 set_input_delay {*}$core -max 300 $steer_inputs
-set_input_delay {*}$core -min -$input_hold_early $steer_inputs
+set_input_delay {*}$core -min 0 $steer_inputs
 set_output_delay {*}$core -max 300 $steer_outputs
 set_output_delay {*}$core -min 0 $steer_outputs
 
@@ -78,7 +73,7 @@ set_output_delay -clock axi_aclk -min 0 $axi_outputs
 
 # scan chains, in capture against the core clock and in shift against their own group clock
 set_input_delay {*}$core -max 0 [get_ports scan_in[*]]
-set_input_delay {*}$core -min -$input_hold_early [get_ports scan_in[*]]
+set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core -max 100 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 foreach group {0 1 2 3 4} {
