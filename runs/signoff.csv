@@ -15,3 +15,22 @@ pfr_part,setup_slack_ns,0.026673
 pfr_part,synth_cells,49096
 pfr_part,timed_endpoints,53713
 pfr_part,wire_length_um,565058
+pfr_top,bench_counter_banks,16
+pfr_top,bench_cycles,2682
+pfr_top,bench_list_interval_cycles,16
+pfr_top,bench_records_per_cycle,8
+pfr_top,cell_area_um2,2762.75
+pfr_top,core_area_um2,151739
+pfr_top,die_area_um2,155127
+pfr_top,excepted_endpoints,15
+pfr_top,exceptions,16
+pfr_top,hold_slack_ns,0.010521
+pfr_top,list_interval_by_banks,256
+pfr_top,max_delays_ns,0.741
+pfr_top,multicycles,10
+pfr_top,period_ns,0.741
+pfr_top,power_mw,571.688
+pfr_top,setup_slack_ns,0.065747
+pfr_top,synth_cells,12453
+pfr_top,timed_endpoints,20920
+pfr_top,wire_length_um,255859
