@@ -42,7 +42,7 @@ failing test.
 | Static IR drop, partition | 0.6% at the workload's load | 0.430% (functional; shift load not run) | signoff-part-3, e8914c1 |
 | Static IR drop, top | 1.8% at the workload's load | 6.55% VDD, 5.75% VSS, fed at points under the bumps: missed | signoff-top-2, bde61ae |
 | Clock pin slew at TT | 60 ps (sign-off) | 34.5 ps partition | signoff-part-3, e8914c1 |
-| Shift through every chain | passes on the final netlists | 66,124 outputs compared, no mismatch | route-1, 8f7833b |
+| Shift through every chain | passes on the final netlists | 66,124 outputs compared, no mismatch | route-2, bde61ae |
 | Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | route-1, 8f7833b |
 | Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top FAIL (ir 6.55% VDD and 5.75% VSS against 1.8%, sdc: scan_in func delay), slack, clocks, gatesim and levels passing | signoff-part-3, e8914c1; signoff-top-2, bde61ae |
 
