@@ -72,7 +72,7 @@ set_output_delay -clock axi_aclk -max 590 $axi_outputs
 set_output_delay -clock axi_aclk -min 0 $axi_outputs
 
 # scan chains, in capture against the core clock and in shift against their own group clock
-set_input_delay {*}$core -max 0 [get_ports scan_in[*]]
+set_input_delay {*}$core -max 50 [get_ports scan_in[*]]
 set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core -max 100 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]

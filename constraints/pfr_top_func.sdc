@@ -50,9 +50,9 @@ set_input_delay -clock axi_aclk -min 0 $axi_inputs
 set_output_delay -clock axi_aclk -max 590 $axi_outputs
 set_output_delay -clock axi_aclk -min 0 $axi_outputs
 
-# The tester holds scan_in in functional mode, so its capture paths stay timed from the
-# port registers' mean arrival with no external delay.
-set_input_delay {*}$core -max 0 [get_ports scan_in[*]]
+# The tester holds scan_in in functional mode, so its capture paths get a short budget from the
+# port registers' mean arrival.
+set_input_delay {*}$core -max 50 [get_ports scan_in[*]]
 set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core -max 100 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]

@@ -188,7 +188,7 @@ Top port budgets
    * - ``scan_in``
      - func
      - ``core_clk``
-     - 0
+     - 0 to 50
    * - ``scan_out``
      - func
      - ``core_clk``
@@ -208,9 +208,10 @@ Top port budgets
 
 The scan ports carry no data in ``func``, but the last flip-flop of a chain
 still toggles in capture, so they stay timed there rather than cut. The tester
-holds ``scan_in`` in ``func``, so its delay is 0 from the port registers' mean
-arrival. A 100 ps delay there cost 22 ps of setup on a scan input that runs
-about 190 um to its partition pin with hold buffers on it. In shift every functional port register belongs to group 4, and the
+holds ``scan_in`` in ``func``, so its delay is at most 50 ps from the port
+registers' mean arrival. A 100 ps delay there cost 22 ps of setup on a scan
+input that runs about 190 um to its partition pin with hold buffers on it, and
+sign-off takes no maximum of 0 as a budget. In shift every functional port register belongs to group 4, and the
 tester holds functional inputs with the timing of the scan ports.
 
 ``scan_en`` may change up to 4 ns after the ``scan_clk`` rising edge that
