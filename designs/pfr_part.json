@@ -58,7 +58,8 @@
       "+test=queue_full",
       "+test=ranking",
       "+test=scan",
-      "+test=fractions"
+      "+test=fractions",
+      "+test=shift_fill"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,9 @@
-include = "signoff/pfr_part.limits.toml"
+include = ["signoff/pfr_part.limits.toml", "signoff/power/pfr_part_$load.toml"]
 design = "designs/pfr_part.json"
+
+# power and drop under the functional workload, or over a shift slot (-D load=shift)
+[vars]
+load = "func"
 
 [files]
 synth = "build/pfr_part/synth.v"
@@ -23,10 +27,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after the first global placement"
-
-[power]
-mode = "func"
-macro_mw.fakeram_256x64 = 3.0
 
 # port budgets of the partition, derived from the top's floorplan
 [[timing.port]]

@@ -1,5 +1,10 @@
-include = ["signoff/pfr_top.limits.toml", "signoff/pfr_top.bumps.toml"]
+include = ["signoff/pfr_top.limits.toml", "signoff/pfr_top.bumps.toml", "signoff/power/pfr_top_$load.toml"]
 design = "design.json"
+
+# power and drop under the functional workload, or over one group's shift slot (-D load=shift -D group=N)
+[vars]
+load = "func"
+group = "4"
 
 [files]
 synth = "build/pfr_top/synth.v"
@@ -30,15 +35,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after the first global placement"
 
-[power]
-mode = "func"
-macro_mw.fakeram_256x64 = 3.0
-
 # scan ports in func and functional ports in shift
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
 output_ns = [0.0, 0.1]
 
 [[timing.port]]

@@ -19,6 +19,11 @@ module pfr_tb;
   localparam int FLOOD_CYCLES = 320;
   localparam int FLOOD_STEP = 20;
   localparam int FLOOD_SPACING = 48;
+  localparam int GROUPS = 5;
+  localparam int LONGEST_CHAIN = 1278;
+  localparam int FILL_FRAMES = 1300;
+  localparam int TAIL_FRAMES = 4;
+  localparam real SLOT_LEAD_NS = 0.5;
 
   localparam bit [7:0] ADDRESS_CTRL = 8'h00;
   localparam bit [7:0] ADDRESS_WINDOW = 8'h04;
@@ -235,6 +240,13 @@ module pfr_tb;
   int scan_pulses = 0;
   int group_four_pulses = 0;
   bit sampled_enable = 0;
+
+  // shift fill
+  bit fill_observe = 0;
+  real frame_start_ns = 0.0;
+  int fill_frames = 0;
+  int group_four_seen = 0;
+  logic [39:0] previous_scan_out = '0;
 
   function automatic void fail(string text);
     errors++;
@@ -2116,6 +2128,113 @@ module pfr_tb;
     expect_windows_through(cycle_number);
   endtask
 
+  // The slot of a group opens half a nanosecond before the group's rising edge, so that
+  // neither edge of its pulse lies on a slot boundary.
+  function automatic real slot_from_ns(real frame_ns, int group);
+    return frame_ns + 2.0 * group + 1.0 - SLOT_LEAD_NS;
+  endfunction
+
+  function automatic bit in_slot(int group, real now_ns);
+    real from_ns;
+    from_ns = slot_from_ns(frame_start_ns, group);
+    return now_ns >= from_ns && now_ns < from_ns + 2.0;
+  endfunction
+
+  // shift fill: one 10 ns frame, group g pulsing 2g + 1 ns after the frame starts
+  task automatic fill_frame();
+    frame_start_ns = $realtime / 1ns;
+    fill_frames++;
+    #(1ns);
+    for (int group = 0; group < GROUPS; group++) begin
+      scan_clk = 1'b1;
+      #(1ns);
+      scan_clk = 1'b0;
+      scan_in[8*group +: 8] = 8'(random.word32());
+      if (group < GROUPS - 1)
+        #(1ns);
+    end
+  endtask
+
+  // group 4's pulses reach axi_aclk in shift
+  always @(posedge axi_aclk) begin
+    if (fill_observe) begin
+      if (!in_slot(4, $realtime / 1ns))
+        fail($sformatf("axi_aclk pulse at %.3f ns, %.3f ns into the frame, outside the slot of group 4",
+                       $realtime / 1ns, $realtime / 1ns - frame_start_ns));
+      group_four_seen++;
+    end
+  end
+
+  // a chain output moves only on its own group's pulse
+  always @(scan_out) begin
+    if (fill_observe) begin
+      for (int chain = 0; chain < 40; chain++) begin
+        if (scan_out[chain] !== previous_scan_out[chain] && !in_slot(chain / 8, $realtime / 1ns))
+          fail($sformatf("scan_out[%0d] changed at %.3f ns into the frame, outside the slot of group %0d", chain,
+                         $realtime / 1ns - frame_start_ns, chain / 8));
+      end
+    end
+    previous_scan_out = scan_out;
+  end
+
+  task automatic run_shift_fill();
+    real measured_ns;
+    int frames_before;
+    power_up();
+    wait_cycles(16);
+
+    // stop the core clock low and enter shift
+    engine_enabled = 0;
+    axi_clock_check = 0;
+    axi_monitor_on = 0;
+    clock_running = 0;
+    #(3ns);
+    test_mode = 1'b1;
+    #(2ns);
+    scan_en = 1'b1;
+    scan_observe = 1;
+    previous_scan_out = scan_out;
+    fill_observe = 1;
+
+    // Start the frames on a whole nanosecond, so that the printed windows have exact lengths.
+    #((2.0 + $ceil($realtime / 1ns) - $realtime / 1ns) * 1ns);
+
+    // the sampled enable rises at the end of the first frame, so every group shifts from the second on
+    repeat (FILL_FRAMES + 1)
+      fill_frame();
+    frames_before = group_four_seen;
+    measured_ns = $realtime / 1ns;
+    fill_frame();
+    if (group_four_seen != frames_before + 1)
+      fail($sformatf("%0d group 4 pulses on axi_aclk in the measured frame", group_four_seen - frames_before));
+    repeat (TAIL_FRAMES)
+      fill_frame();
+    fill_observe = 0;
+
+    $display("shift_fill: %0d frames, %0d shifted before the measured frame at %.3f ns, longest chain %0d",
+             fill_frames, frames_before, measured_ns, LONGEST_CHAIN);
+    if (frames_before < LONGEST_CHAIN)
+      fail($sformatf("%0d shift frames before the measured frame do not fill a chain of %0d", frames_before,
+                     LONGEST_CHAIN));
+    if (group_four_seen != fill_frames - 1)
+      fail($sformatf("%0d group 4 pulses on axi_aclk in %0d frames, one in every frame after the first expected",
+                     group_four_seen, fill_frames));
+    $display("FIGURE shift_frames %0d", frames_before);
+
+    // each group's slot, and the whole frame that the slot opens
+    for (int group = 0; group < GROUPS; group++) begin
+      $display("FIGURE shift_from_ns_g%0d %.3f", group, slot_from_ns(measured_ns, group));
+      $display("FIGURE shift_to_ns_g%0d %.3f", group, slot_from_ns(measured_ns, group) + 2.0);
+      $display("FIGURE shift_frame_to_ns_g%0d %.3f", group, slot_from_ns(measured_ns, group) + 10.0);
+    end
+
+    #(2ns);
+    scan_en = 1'b0;
+    #(10ns);
+    test_mode = 1'b0;
+    scan_observe = 0;
+  endtask
+
   initial begin
     int half;
     if ($value$plusargs("test=%s", test_name))
@@ -2192,6 +2311,10 @@ module pfr_tb;
       "scan": begin
         cycle_limit = 60 * WINDOW_CYCLES + 3000;
         run_scan();
+      end
+      "shift_fill": begin
+        cycle_limit = 3000;
+        run_shift_fill();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
