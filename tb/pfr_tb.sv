@@ -24,6 +24,7 @@ module pfr_tb;
   localparam int FILL_FRAMES = 1300;
   localparam int TAIL_FRAMES = 4;
   localparam real SLOT_LEAD_NS = 0.5;
+  localparam int REFILL_UPDATES = 12;
 
   localparam bit [7:0] ADDRESS_CTRL = 8'h00;
   localparam bit [7:0] ADDRESS_WINDOW = 8'h04;
@@ -43,6 +44,7 @@ module pfr_tb;
   localparam int TRAFFIC_HOT = 4;
   localparam int TRAFFIC_QUEUE_FULL = 5;
   localparam int TRAFFIC_FRACTIONS = 6;
+  localparam int TRAFFIC_REFILL = 7;
 
   localparam int LIST_OFF = 0;
   localparam int LIST_RANDOM = 1;
@@ -167,6 +169,7 @@ module pfr_tb;
   int queue_leaves [$];
   longint flood_start = 0;
   directed_t directed [$];
+  directed_t refill_plan [$];
 
   // feedback
   int fb_mode = 1;
@@ -874,6 +877,13 @@ module pfr_tb;
           if (!random.chance(FLOOD_PERCENT))
             path = 16 * random.below(4) + random.below(16);
           send_record(lane, leaf, path, random.chance(mark_percent(leaf, path)), now);
+        end
+        TRAFFIC_REFILL: begin
+          if (lane % 2 == 0 && credits[lane + 1] > 0 && refill_plan.size() > 0) begin
+            send_record(lane, refill_plan[0].leaf, refill_plan[0].path, 0, now);
+            send_record(lane + 1, refill_plan[0].leaf, refill_plan[0].path, 0, now);
+            void'(refill_plan.pop_front());
+          end
         end
         default: ;
       endcase
@@ -1813,10 +1823,49 @@ module pfr_tb;
           full = 0;
       end
     end while (!full && cycle_number < limit);
+    refill();
     wait_cycles(100);
     if (cycle_number > schedule.start(window + 64) - GUARD_BEFORE)
       fail($sformatf("bench: the flood of partition %0d had not drained before its sources were ranked", partition));
     traffic_mode = TRAFFIC_UNIFORM;
+  endtask
+
+  // After its flood the partition's banks are filled again, two at a time, with more updates than
+  // a bank queue holds. A queue whose room count went wrong while beats waited on other banks in
+  // the flood then takes an update into a held place and loses it. Each update is two unmarked
+  // records of one entry in one cycle, which the minimum total of 2 lists, so a lost update shows.
+  task automatic refill();
+    directed_t item;
+    longint limit;
+    bit full;
+    refill_plan.delete();
+    for (int step = 0; step < NUM_BANKS * REFILL_UPDATES; step++) begin
+      int bank;
+      int index;
+      bank = step / (2 * REFILL_UPDATES) + NUM_BANKS / 2 * (step % 2);
+      index = step / 2 % REFILL_UPDATES;
+      item.leaf = queue_leaves[(5 * bank + index) % FLOOD_LEAVES];
+      item.path = 16 * (bank % 4) + bank;
+      refill_plan.push_back(item);
+    end
+
+    starved_lane_cycles = 0;
+    traffic_mode = TRAFFIC_REFILL;
+    limit = cycle_number + 2000;
+    do begin
+      wait_cycles(1);
+      full = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (credits[lane] != LANE_CREDITS)
+          full = 0;
+      end
+    end while ((refill_plan.size() > 0 || !full) && cycle_number < limit);
+    traffic_mode = TRAFFIC_OFF;
+    $display("refill: %0d lane cycles without credit", starved_lane_cycles);
+    if (refill_plan.size() > 0 || !full)
+      fail($sformatf("refill stopped with %0d updates unsent", refill_plan.size()));
+    if (starved_lane_cycles == 0)
+      fail("credits were never withheld in the refill, so no bank queue filled");
   endtask
 
   task automatic run_queue_full();
