@@ -480,8 +480,11 @@ their 1.08 um halos, the channels, the keep-out and the hard blockages.
    * - West band, (7,701 - 6,270) / 7.938, rounded up to whole rows
      - 180.36 um from its north end, 63.99% at the floorplan
 
-The clock and test unit is held in a region of 35.88 x 9.72 um at the
-crossing of the channels. The vertical channel carries a soft placement
+The clock and test unit is held in a region of 15.91 x 2.7 um, ten rows
+at the middle of the crossing of the channels. A placement region keeps
+every other cell out, and the first region of 35.88 x 9.72 um piled the
+lanes' east-west repeaters against its west side until the router could not
+close there. The vertical channel carries a soft placement
 blockage, so that placement leaves it to repeaters. Ports lie on their
 edges as the specification gives them: the 528 lane ports on the west edge
 beside the open part of the west band, received lists and feedback messages
@@ -519,21 +522,36 @@ left empty, which leaves 31 VDD and 32 VSS bumps. The grid has:
      - 0.288
      - 4.32
    * - M7
-     - VDD and VSS pairs over the core but the keep-out, joined to the partitions' M6 pins
+     - VDD and VSS pairs over the core but the keep-out and the partitions
      - 0.544
      - 10.8
+   * - M7
+     - VDD and VSS pairs over each partition, joined to its M6 pins
+     - 0.288
+     - 5.4
    * - M8
-     - Pairs on every bump row and half way between rows
-     - 1.6, 3.2 apart
-     - 25
+     - VDD and VSS pairs over the whole die
+     - 2.0, 1.0 apart
+     - 6.0
    * - M9
-     - Pairs under every bump column, the supply pins of the top
-     - 1.6, 3.2 apart
-     - 50
+     - VDD and VSS pairs over the whole die, the supply pins of the top
+     - 2.0, 1.0 apart
+     - 6.0
 
-Each bump sits between the two straps of its column's M9 pair and feeds the
-strap of its own net. The floorplan writes the feed points, one a bump, to
-``bumps.txt`` in the top's build folder.
+M8 and M9 straps have the layers' maximum width and the least spacing that
+it allows, because the kit gives them about 0.4 ohm a square. A mesh of
+1.6 um straps, one pair a bump column on M9 and two a bump row on M8,
+dropped 6.55% at the workload's load, against the top's 1.8%. The first
+bump row and column lie midway between a VDD and a VSS strap, and every
+16 um pad covers two or three straps of its own net. Sign-off carries each
+partition's current along its M6 pins to the M7 straps, so over a partition
+narrower M7 pairs at half the pitch cross those pins twice as often for
+about the same share of M7, which the top's signals also use there. With
+0.544 um pairs at 10.8 um over the partitions, the partition M6 pins took a
+third of the drop's power and the top dropped 1.89% on VDD. The
+floorplan writes the bump centres to ``bumps.txt`` in the top's build
+folder, and ``scripts/bump_sources.py`` turns them into sign-off's source
+points along those straps under each pad.
 
 Resets
 ------

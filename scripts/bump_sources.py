@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # usage: bump_sources.py BUMPS DEF SETUP OUT
-# The bumps become sign-off's power sources, as points along the centre of their
-# own net's M9 strap under each pad, one every 1.6 um.
+# The bumps become sign-off's power sources: points every 1.6 um along each of their
+# own net's M9 straps under the pad, in the middle of the part that the pad covers.
 import re
 import sys
 
@@ -33,23 +33,27 @@ for line in open(def_file):
     if stripe and net:
         width, x1, y1, x2, y2 = (int(value) / scale for value in stripe.groups())
         if x1 == x2:
-            straps.setdefault(net, []).append((x1, min(y1, y2), max(y1, y2)))
+            straps.setdefault(net, []).append((x1, width, min(y1, y2), max(y1, y2)))
 
 sources = {"VDD": [], "VSS": []}
 for line in open(bumps_file):
     if line.startswith("#") or not line.strip():
         continue
-    net, layer, x, y = line.split()
+    net, x, y = line.split()
     x, y = float(x), float(y)
-    under = [strap for strap in straps.get(net, []) if abs(strap[0] - x) <= pad / 2]
+    pad_x1, pad_x2 = x - pad / 2, x + pad / 2
+    under = [strap for strap in straps.get(net, [])
+             if strap[0] + strap[1] / 2 > pad_x1 and strap[0] - strap[1] / 2 < pad_x2]
     if not under:
         sys.exit(f"{bumps_file}: no {net} strap under the bump at ({x}, {y})")
-    for strap_x, low, high in under:
+    for strap_x, width, low, high in under:
+        covered_x1 = max(strap_x - width / 2, pad_x1)
+        covered_x2 = min(strap_x + width / 2, pad_x2)
         for index in range(count):
             point_y = y - pad / 2 + step / 2 + index * step
             if not low <= point_y <= high:
                 sys.exit(f"{bumps_file}: the bump at ({x}, {y}) reaches past its strap")
-            sources[net].append((layer, strap_x, point_y))
+            sources[net].append(("M9", (covered_x1 + covered_x2) / 2, point_y))
 
 for net, points in sources.items():
     if not points:

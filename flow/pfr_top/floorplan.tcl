@@ -140,10 +140,14 @@ if {$west_y1 > $core_y1} {
   remove_rows_in $core_x1 $core_y1 $west_x2 $west_y1
 }
 
-# clock and test unit at the crossing of the channels
+# clock and test unit in a few rows at the middle of the crossing; the region keeps every other
+# cell out, so it is kept small to leave the horizontal channel to the lanes' east-west wiring
+set unit_rows [expr {round($clock_unit_height / $row_height)}]
+set channel_rows [expr {round(($channel_y2 - $channel_y1) / $row_height)}]
+set unit_y1 [expr {$channel_y1 + (($channel_rows - $unit_rows) / 2) * $row_height}]
 set members [hold_in_region clock_test_unit \
-  [expr {$channel_x1 - $clock_unit_reach}] [expr {$channel_y1 + $partition_halo}] \
-  [expr {$channel_x2 + $clock_unit_reach}] [expr {$channel_y2 - $partition_halo}] $clock_unit_cells]
+  [expr {$channel_x1 - $clock_unit_reach}] $unit_y1 \
+  [expr {$channel_x2 + $clock_unit_reach}] [expr {$unit_y1 + $unit_rows * $row_height}] $clock_unit_cells]
 puts "clock and test unit: $members cells at the crossing"
 
 # rows and taps
@@ -193,18 +197,17 @@ set bump_columns [expr {int(floor(($die_x2 - $die_x1 - $bump_pad) / $bump_pitch)
 set bump_rows [expr {int(floor(($die_y2 - $die_y1 - $bump_pad) / $bump_pitch)) + 1}]
 set first_bump_x [expr {($die_x1 + $die_x2 - ($bump_columns - 1) * $bump_pitch) / 2}]
 set first_bump_y [expr {($die_y1 + $die_y2 - ($bump_rows - 1) * $bump_pitch) / 2}]
-set strap_shift [expr {($mesh_width + $mesh_spacing) / 2}]
 set bumps [open bumps.txt w]
-puts $bumps "# net layer x y: each bump's feed point on its own M9 strap"
+puts $bumps "# net x y: each bump's centre"
 for {set column 0} {$column < $bump_columns} {incr column} {
   for {set row 0} {$row < $bump_rows} {incr row} {
     set x [expr {$first_bump_x + $column * $bump_pitch}]
     set y [expr {$first_bump_y + $row * $bump_pitch}]
     if {$x + $bump_pad / 2 > $keepout_x1 && $y + $bump_pad / 2 > $keepout_y1} continue
     if {($column + $row) % 2 == 0} {
-      puts $bumps [format "VDD M9 %.3f %.3f" [expr {$x - $strap_shift}] $y]
+      puts $bumps [format "VDD %.3f %.3f" $x $y]
     } else {
-      puts $bumps [format "VSS M9 %.3f %.3f" [expr {$x + $strap_shift}] $y]
+      puts $bumps [format "VSS %.3f %.3f" $x $y]
     }
   }
 }
@@ -224,12 +227,15 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7] {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
-# mesh pairs straddle each bump row (M8) and column (M9), with a second M8 pair between rows
-set mesh_offset_x [expr {fmod($first_bump_x - $core_x1 - $strap_shift - $mesh_width / 2 + $bump_pitch, $bump_pitch)}]
-set mesh_offset_y [expr {fmod($first_bump_y - $core_y1 - $strap_shift - $mesh_width / 2 + $bump_pitch, $bump_pitch / 2)}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch [expr {$bump_pitch / 2}] \
+# M8 and M9 are pairs at the layers' maximum width and the least spacing that it allows,
+# the first pair's VDD and VSS straps either side of the first bump's centre
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
+set pair_start [expr {$mesh_pitch / 4}]
+set mesh_offset_x [expr {fmod($first_bump_x - $pair_start - $core_x1 + $bump_pitch, $mesh_pitch)}]
+set mesh_offset_y [expr {fmod($first_bump_y - $pair_start - $core_y1 + $bump_pitch, $mesh_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset $mesh_offset_y -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset $mesh_offset_x -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -241,7 +247,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE \
   -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+# Over a partition, narrower M7 pairs at half the pitch cross its M6 pins twice as often for
+# about the same share of M7, since sign-off carries each partition's current along those pins.
+lassign $strap_m7_partitions width spacing pitch offset
+add_pdn_stripe -grid partitions -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 define_pdn_grid -name srams -macro -cells $sram_master -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]

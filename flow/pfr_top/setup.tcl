@@ -24,7 +24,8 @@ set min_row_width 1.08
 set list_store_macros {u_list_store.*}
 set queue_macros {u_feedback.*}
 set clock_unit_cells {u_clock.*}
-set clock_unit_reach 12.0
+set clock_unit_reach 2.0
+set clock_unit_height 2.7
 
 # pins by edge
 set horizontal_pin_layers {M4 M6}
@@ -45,8 +46,9 @@ set rail_width 0.018
 set strap_m5 {0.12 0.072 4.32 1.08}
 set strap_m6 {0.288 0.096 4.32 2.16}
 set strap_m7 {0.544 0.192 10.8 2.7}
-set mesh_width 1.6
-set mesh_spacing 3.2
+set strap_m7_partitions {0.288 0.192 5.4 2.7}
+set mesh_width 2.0
+set mesh_spacing 1.0
 set bump_pitch 50.0
 set bump_pad 16.0
 
