@@ -301,7 +301,7 @@ if {$level eq "pfr_top"} {
     set over {}
     while {[gets $channel line] >= 0} {
       if {[string match #* $line]} continue
-      lassign $line net layer x y
+      lassign $line net x y
       incr bumps
       set half [expr {round($bump_pad * $dbu / 2)}]
       set x [expr {round($x * $dbu)}]
