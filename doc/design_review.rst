@@ -176,5 +176,6 @@ Second review
      - moderate
      - The top's shift drop is analysed once for each group slot, with
        that slot's activity, and the worst result is held to the limit.
-     - shift IR analysis, one variant a group
-     - not built yet
+     - shift variant of the top's sign-off configuration, one a group
+       (``-D load=shift -D group=N``)
+     - passes in all five slots (at most 0.70%)

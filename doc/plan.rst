@@ -585,6 +585,16 @@ shift, taken over one group's 2 ns slot. Each group slot loads a different
 part of the grid, so the top's shift drop is analysed once for each of the
 five slots with that slot's activity, and the worst is held to the limit.
 
+The bench's ``shift_fill`` run fills every chain with random data and
+prints the window of each slot, and each level's sign-off configuration
+takes the shift load with ``-D load=shift`` (at the top also
+``-D group=N``). The power check needs a whole cycle of a clock in its
+window, and a partition has only its 10 ns group clock, so the partition's
+shift load is taken over its frame: its slot load is at most five times
+the frame's dynamic power plus leakage. The top states each partition at
+that slot load (68.5 mW) in slots 0 to 3 and at its leakage in slot 4, and
+the top's macros at one access per slot in slot 4.
+
 RTL freeze
 ----------
 

@@ -118,3 +118,80 @@ macros. A record of each row sits beside this table.
      - 0
      - 2,713
      - ``signoff_top_1.rst``
+   * - route-2
+     - bde61ae
+     - both
+     - GDS
+     - +18.8 partition, +61.0 top
+     - 0
+     - +9.6, +15.0 (FF)
+     - see record of route-3
+     - 0
+     - see record
+     - ``top_grid.rst``
+   * - signoff-part-3
+     - e8914c1
+     - pfr_part
+     - whole sign-off
+     - +26.7
+     - 0
+     - +9.3
+     - n/a
+     - 0
+     - 8,971
+     - ``signoff_part_3.rst``
+   * - signoff-top-2
+     - bde61ae
+     - pfr_top
+     - whole sign-off
+     - passes
+     - 0
+     - passes
+     - n/a
+     - 0
+     - see record
+     - ``signoff_top_2.rst``
+   * - route-3
+     - e295cbd
+     - pfr_top
+     - GDS
+     - +16.7
+     - 0
+     - +15.0 (FF)
+     - 753 edges over adjusted capacity
+     - 0
+     - see record
+     - ``top_grid.rst``
+   * - flat-4
+     - e295cbd
+     - both, flat
+     - flat timing
+     - +19.1
+     - 0
+     - -0.4 (func, FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``top_grid.rst``
+   * - signoff-part-4
+     - 00e30d2
+     - pfr_part
+     - whole sign-off
+     - +26.7
+     - 0
+     - +9.3
+     - n/a
+     - 0
+     - 8,971
+     - ``signoff_part_4.rst``
+   * - signoff-top-3
+     - f03635f
+     - pfr_top
+     - whole sign-off
+     - +26.1
+     - 0
+     - +5.1 (FF)
+     - n/a
+     - 0
+     - see record
+     - ``signoff_top_3.rst``

@@ -3,6 +3,22 @@ pfr_part,bench_counter_banks,16
 pfr_part,bench_cycles,2682
 pfr_part,bench_list_interval_cycles,16
 pfr_part,bench_records_per_cycle,8
+pfr_part,bench_shift_frame_to_ns_g0,13255.5
+pfr_part,bench_shift_frame_to_ns_g1,13257.5
+pfr_part,bench_shift_frame_to_ns_g2,13259.5
+pfr_part,bench_shift_frame_to_ns_g3,13261.5
+pfr_part,bench_shift_frame_to_ns_g4,13263.5
+pfr_part,bench_shift_frames,1300
+pfr_part,bench_shift_from_ns_g0,13245.5
+pfr_part,bench_shift_from_ns_g1,13247.5
+pfr_part,bench_shift_from_ns_g2,13249.5
+pfr_part,bench_shift_from_ns_g3,13251.5
+pfr_part,bench_shift_from_ns_g4,13253.5
+pfr_part,bench_shift_to_ns_g0,13247.5
+pfr_part,bench_shift_to_ns_g1,13249.5
+pfr_part,bench_shift_to_ns_g2,13251.5
+pfr_part,bench_shift_to_ns_g3,13253.5
+pfr_part,bench_shift_to_ns_g4,13255.5
 pfr_part,cell_area_um2,8971.07
 pfr_part,core_area_um2,30053.3
 pfr_part,die_area_um2,30053.3
@@ -19,18 +35,34 @@ pfr_top,bench_counter_banks,16
 pfr_top,bench_cycles,2682
 pfr_top,bench_list_interval_cycles,16
 pfr_top,bench_records_per_cycle,8
-pfr_top,cell_area_um2,2762.75
+pfr_top,bench_shift_frame_to_ns_g0,13255.5
+pfr_top,bench_shift_frame_to_ns_g1,13257.5
+pfr_top,bench_shift_frame_to_ns_g2,13259.5
+pfr_top,bench_shift_frame_to_ns_g3,13261.5
+pfr_top,bench_shift_frame_to_ns_g4,13263.5
+pfr_top,bench_shift_frames,1300
+pfr_top,bench_shift_from_ns_g0,13245.5
+pfr_top,bench_shift_from_ns_g1,13247.5
+pfr_top,bench_shift_from_ns_g2,13249.5
+pfr_top,bench_shift_from_ns_g3,13251.5
+pfr_top,bench_shift_from_ns_g4,13253.5
+pfr_top,bench_shift_to_ns_g0,13247.5
+pfr_top,bench_shift_to_ns_g1,13249.5
+pfr_top,bench_shift_to_ns_g2,13251.5
+pfr_top,bench_shift_to_ns_g3,13253.5
+pfr_top,bench_shift_to_ns_g4,13255.5
+pfr_top,cell_area_um2,2702.17
 pfr_top,core_area_um2,151739
 pfr_top,die_area_um2,155127
 pfr_top,excepted_endpoints,15
 pfr_top,exceptions,16
-pfr_top,hold_slack_ns,0.010521
+pfr_top,hold_slack_ns,0.005072
 pfr_top,list_interval_by_banks,256
 pfr_top,max_delays_ns,0.741
 pfr_top,multicycles,10
 pfr_top,period_ns,0.741
-pfr_top,power_mw,571.688
-pfr_top,setup_slack_ns,0.065747
+pfr_top,power_mw,571.762
+pfr_top,setup_slack_ns,0.026104
 pfr_top,synth_cells,12453
 pfr_top,timed_endpoints,20920
-pfr_top,wire_length_um,255859
+pfr_top,wire_length_um,247525

@@ -11,40 +11,39 @@ level `pfr_top` holds the lanes, dispatch, feedback builder, list store,
 steering, an AXI4-Lite register file and the clock and test unit with its
 staggered shift clocks.
 
-![Routed top level (run route-1)](runs/pictures/pfr_top_final.png)
+![Routed top level with its M8 and M9 mesh (run route-3)](runs/pictures/pfr_top_final.png)
 
-The design is not signed off. Both levels are routed to GDS with no router
-violation. The partition's whole sign-off run passes (SIGNOFF PASS, run
-signoff-part-3). The top's whole run (signoff-top-2) fails only its static
-drop (6.55% against 1.8%, with the bumps given as feed points) and one SDC
-item (the scan inputs' functional budget of 0). Shift-mode power and drop
-over a group's slot were not run. Open items stand in `signoff/pending`,
-and `runs/` has the record of each run. The RTL is frozen at commit
-d107ac9; a later RTL change needs a reason from a report, a review or a
-failing test.
+Both levels are routed to GDS with no router violation. The partition's
+whole sign-off run passes (SIGNOFF PASS, run signoff-part-4), and so does
+the top's (SIGNOFF PASS, run signoff-top-3). Shift-mode power and drop were
+run for the partition and for each of the top's five group slots. Open items, among
+them two skew targets and one flat hold path of -0.4 ps, stand in
+`signoff/pending`, and `runs/` has the record of each run. The RTL is
+frozen at commit d107ac9; a later RTL change needs a reason from a report,
+a review or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock at SS, partition | 741 ps, setup and hold clean at SS and FF | setup +26.7 ps, hold +9.3 ps (sign-off, both modes) | signoff-part-3, e8914c1 |
-| Core clock at SS, top | 741 ps | setup +61.0 ps at SS, hold +15.0 ps at FF (flow's final report); sign-off slack passes; flat timing -7.4 ps hold at FF on record-lane inputs: missed | route-2, signoff-top-2, flat-3, bde61ae |
+| Core clock at SS, partition | 741 ps, setup and hold clean at SS and FF | setup +26.7 ps, hold +9.3 ps (sign-off, both modes) | signoff-part-4, 00e30d2 |
+| Core clock at SS, top | 741 ps | setup +16.7 ps at SS, hold +15.0 ps at FF (flow's final report); sign-off slack passes; flat timing -0.4 ps hold at FF on a record-lane input: missed | route-3, signoff-top-3, flat-4, e295cbd |
 | Throughput | 8 records a cycle | 8.000 | bench workload, 7728f18 |
 | List interval | 16 cycles at 16 banks | 16.000 (32.000 at 8 banks) | bench workload, 7728f18 |
-| Cells, partition | 70,000 planned, 140,000 ceiling | 49,096 synthesized | signoff-part-3, e8914c1 |
+| Cells, partition | 70,000 planned, 140,000 ceiling | 49,096 synthesized | signoff-part-4, 00e30d2 |
 | Cells, top's own | 32,000 planned, 64,000 ceiling | 12,461 synthesized | route-1, 8f7833b |
 | Starting utilization | 63% partition, 64% top | 63.01%, 63.99% | place-1, 979b2ce |
 | Plain channels | at most 12 um | 11.91 and 11.89 um | route-1, 8f7833b |
-| SLVT share | at most 32% of cells | 12.5% partition, 10.0% top | route-2, bde61ae |
-| Hold buffers | under 7% of cell area | 4.3% partition, 4.4% top | route-2, bde61ae |
-| Core clock skew across the hierarchy | 120 ps | 126.5 ps at the top to its registers and the partition clock pins, the partitions' own trees not added: missed | route-2, bde61ae |
-| Skew within a shift group | 60 ps | 81.0 ps partition (macro clock pins included), 106.0 ps top group 4: missed | route-2, bde61ae |
-| Static IR drop, partition | 0.6% at the workload's load | 0.430% (functional; shift load not run) | signoff-part-3, e8914c1 |
-| Static IR drop, top | 1.8% at the workload's load | 6.55% VDD, 5.75% VSS, fed at points under the bumps: missed | signoff-top-2, bde61ae |
-| Clock pin slew at TT | 60 ps (sign-off) | 34.5 ps partition | signoff-part-3, e8914c1 |
-| Shift through every chain | passes on the final netlists | 66,124 outputs compared, no mismatch | route-2, bde61ae |
+| SLVT share | at most 32% of cells | 12.5% partition, 8.3% top | route-3, e295cbd |
+| Hold buffers | under 7% of cell area | 4.3% partition, 4.2% top | route-3, e295cbd |
+| Core clock skew across the hierarchy | 120 ps | 100.4 ps at the top to its registers and the partition clock pins, the partitions' own trees not added | route-3, e295cbd |
+| Skew within a shift group | 60 ps | 81.0 ps partition (macro clock pins included), 95.9 ps top group 4, both with the 5% derates: missed | route-3, e295cbd |
+| Static IR drop, partition | 0.6% at the workload's load | 0.430% functional; 0.036% over a shift frame, at most 0.18% over the slot | signoff-part-4, 00e30d2; top_grid.rst |
+| Static IR drop, top | 1.8% at the workload's load | 1.713% VDD, 1.222% VSS functional; at most 0.70% in a shift slot (all five run) | signoff-top-3, f03635f; top_grid.rst |
+| Clock pin slew at TT | 60 ps (sign-off) | 34.5 ps partition | signoff-part-4, 00e30d2 |
+| Shift through every chain | passes on the final netlists | 66,124 outputs compared over 3,881 shifts a group, no mismatch | route-3, e295cbd |
 | Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | route-1, 8f7833b |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top FAIL (ir 6.55% VDD and 5.75% VSS against 1.8%, sdc: scan_in func delay), slack, clocks, gatesim and levels passing | signoff-part-3, e8914c1; signoff-top-2, bde61ae |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | signoff-part-4, 00e30d2; signoff-top-3, f03635f |
 
 ## Layout of the repository
 
