@@ -38,7 +38,7 @@ a review or a failing test.
 | Hold buffers | under 7% of cell area | 4.3% partition, 4.2% top | route-3, e295cbd |
 | Core clock skew across the hierarchy | 120 ps | 100.4 ps at the top to its registers and the partition clock pins, the partitions' own trees not added | route-3, e295cbd |
 | Skew within a shift group | 60 ps | 81.0 ps partition (macro clock pins included), 95.9 ps top group 4, both with the 5% derates: missed | route-3, e295cbd |
-| Static IR drop, partition | 0.6% at the workload's load | 0.430% functional; 0.036% over a shift frame, at most 0.18% over the slot | signoff-part-4, 00e30d2; top_grid.rst |
+| Static IR drop, partition | 0.6% at the workload's load | 0.430% functional; 0.036% over a shift frame, at most 0.18% over the slot by scaling, since sign-off takes no window under one cycle of the 10 ns group clock (tool: row in `signoff/pending`) | signoff-part-4, 00e30d2; top_grid.rst |
 | Static IR drop, top | 1.8% at the workload's load | 1.713% VDD, 1.222% VSS functional; at most 0.70% in a shift slot (all five run) | signoff-top-3, f03635f; top_grid.rst |
 | Clock pin slew at TT | 60 ps (sign-off) | 34.5 ps partition | signoff-part-4, 00e30d2 |
 | Shift through every chain | passes on the final netlists | 66,124 outputs compared over 3,881 shifts a group, no mismatch | route-3, e295cbd |
