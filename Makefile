@@ -7,7 +7,7 @@ TOP = $(BUILD)/pfr_top
 PART_SDC = constraints/pfr_part_flow.sdc constraints/pfr_part_common.sdc
 TOP_SDC = constraints/pfr_top_flow.sdc constraints/pfr_top_common.sdc
 TOP_SHIFT_SDC = constraints/pfr_top_shift.sdc constraints/pfr_top_common.sdc
-FLOW_COMMON = flow/kit.tcl flow/common.tcl flow/scan.tcl tools/pnr.mk $(PNR_HOOKS)
+FLOW_COMMON = flow/kit.tcl flow/common.tcl flow/clock_tree.tcl flow/scan.tcl tools/pnr.mk $(PNR_HOOKS)
 PART_VIEWS = $(PART)/pfr_part.lef $(PART)/pfr_part.SS.lib $(PART)/pfr_part.TT.lib $(PART)/pfr_part.FF.lib
 
 .PHONY: all synth floorplan place clock route eco final gds views check-floorplan clean FORCE

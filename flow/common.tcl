@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_tree.tcl]
+
 # the tool's own additions, where the make include names a file of them
 if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
@@ -325,6 +327,10 @@ proc report_corner {name corner} {
   report_clock_skew -setup -digits 1 >> $report
   report_clock_skew -hold -digits 1 >> $report
   report_clock_latency -include_internal_latency -digits 1 >> $report
+  global skew_clocks
+  foreach clock $skew_clocks {
+    report_clock_tree_skew $clock $report
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $report

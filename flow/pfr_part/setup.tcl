@@ -46,6 +46,16 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 
+# Clock tree balancing: macro clock buffers later than the registers are fed from higher in
+# the tree, and early branches are slowed by flavour on the extracted routes, toward the latest
+# register less the margin and within a clock slew at the registers that keeps the 60 ps limit.
+# The skew of the named clocks is reported with each stage.
+set balance_clock core_clk
+set clock_balance_margin 2
+set clock_balance_slew 50
+set clock_balance_protected {^$}
+set skew_clocks {core_clk}
+
 # repair margins; hold keeps room for flat timing across the hierarchy
 set setup_margin 5
 set hold_margin 6

@@ -9,6 +9,8 @@ if {[llength [info procs clock_tree_bounds]] > 0} {
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none {*}$tree_bounds
 hang_macro_clocks $detached
+estimate_parasitics -placement
+advance_late_macro_clocks $balance_clock $clock_balance_margin
 hang_clock_port $forwarded $port_buffer
 
 # port budgets move with the tree, so the constraints are read again before repair
