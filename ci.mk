@@ -26,7 +26,6 @@ ci:
 	$(call ci_step,xprop-rtl,$(MAKE) --no-print-directory xprop-rtl)
 	$(call ci_step,flow,$(MAKE) --no-print-directory final gds)
 	$(call ci_step,flow-results,python3 scripts/judge_flow.py pfr_part pfr_top)
-	$(call ci_step,targets,python3 scripts/check_targets.py pfr_part pfr_top)
 	$(call ci_step,part-early,signoff run signoff/pfr_part.toml --early $(PART)/place.def -j $(CI_JOBS) --out $(CI_OUT)/part-early)
 	$(call ci_step,top-early,signoff run signoff/pfr_top.toml --early $(TOP)/place.def -j $(CI_JOBS) --out $(CI_OUT)/top-early)
 	$(call ci_step,bump-sources,$(MAKE) --no-print-directory check-bump-sources)
@@ -34,6 +33,7 @@ ci:
 	$(call ci_step,xprop-netlist,$(MAKE) --no-print-directory xprop-netlist XPROP_PART_NETLIST=$(PART)/final.v XPROP_TOP_NETLIST=$(TOP)/final.v)
 	$(call ci_step,shift-sim,$(MAKE) --no-print-directory shift-sim SHIFT_STAGE=final)
 	$(call ci_step,flat-timing,$(MAKE) --no-print-directory -j 4 flat-timing)
+	$(call ci_step,targets,python3 scripts/check_targets.py pfr_part pfr_top)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory eqcheck)
 	@echo "$$(wc -l < $(CI_OUT)/passed) passed, $$(wc -l < $(CI_OUT)/failed) failed"
 	@[ ! -s $(CI_OUT)/failed ]

@@ -233,6 +233,28 @@ register, so it arrives with the registers. A macro's clock pin loads as
 much as a dozen registers, and a leaf that also drove one missed the 60 ps
 clock slew limit.
 
+Where the placement estimate still puts a macro after the latest register of
+its level, its buffer is fed from one level higher in the tree, one level at
+a time while that brings it nearer the registers' span.
+
+After routing, on the extracted wires, early branches of the tree are
+slowed toward its latest register: from the sources down, each buffer or
+inverter of the tree takes the slowest threshold voltage (SLVT, LVT, RVT)
+with which every register below it still arrives at least 2 ps before the
+latest register of the level, with a clock slew of at most 50 ps at SS.
+The cells keep their footprint, so no wire moves. At the top, cells above a
+partition clock pin keep their flavour, since the partition's own tree lies
+behind the pin. The setup, slew and hold repairs on the extracted routes
+follow.
+
+The skew of a shift group is measured on the level's own register and
+macro clock pins at SS with the 5% derates, as the worst pair's late less
+early arrival less the pessimism of their common path (the late less the
+early arrival at the last pin they share), which is what the timer removes
+from a path between them. The figure without that removal is reported
+beside it. The core clock skew across the hierarchy is measured in flat
+timing, over every register of the top and of the four partitions.
+
 The AXI clock is the group 4 clock passed by a clock gate whose enable
 toggles every core cycle, so it rises with a core edge and shares the core
 tree. It is forwarded on ``axi_aclk``, and the AXI budgets count from that

@@ -1,9 +1,15 @@
 #!/usr/bin/env python3
 """Holds each routed level to the targets that the sign-off command does not measure:
-SLVT share of cells, hold buffer share of cell area, chain balance within each group,
-and the clock skew of each level's own registers from the final SS report (the
-skew of a shift group and of the core clock at the partition; the top's core clock
-skew counts the partition clock pins, with the partition's own tree left out).
+SLVT share of cells, hold buffer share of cell area, chain balance within each group, the
+skew within a shift group, and the core clock skew across the hierarchy.
+
+The skew within a shift group is that of the level's own register clock pins, macros'
+included, in the final SS report with the 5% derates: the worst pair's late less early
+arrival, less the pessimism of their common path, as the timer removes it from a path
+between them. The skew without that removal stands beside it. The core clock skew across
+the hierarchy is the spread of the core clock's arrivals over every register of the top and
+of the four partitions in flat timing (functional mode, SS, with the derates, without
+pessimism removal).
 A miss passes only where signoff/pending lists it under targets_LEVEL_NAME."""
 import os
 import re
@@ -13,7 +19,10 @@ KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "
 CELL_LEFS = [f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("R", "L", "SL")]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 INSTANCE = re.compile(r"^\s*(\S+_ASAP7_75t_(?:R|L|SL))\s+(\\?\S+)\s*\(")
-SKEW_LIMITS = {"pfr_part": {"core_clk": 60.0}, "pfr_top": {"shift_g4": 60.0, "core_clk": 120.0}}
+SKEW_LIMITS = {"pfr_part": {"core_clk": 60.0}, "pfr_top": {"shift_g4": 60.0}}
+FLAT_SKEW_LIMIT = 120.0
+FLAT_REPORT = os.path.join("build", "flat", "func_SS.rpt")
+TREE_SKEW = re.compile(r"^clock tree skew (\S+): (\d+) register clock pins, .* skew (-?[\d.]+) ps without pessimism removal, (-?[\d.]+) ps with it$")
 
 
 def cell_areas():
@@ -61,8 +70,22 @@ def chain_spread(path):
     return max(max(lengths) - min(lengths) for lengths in groups.values())
 
 
-def clock_skews(path):
+def tree_skews(path):
+    """Each clock's skew with and without pessimism removal, from a stage report."""
     skews = {}
+    with open(path) as handle:
+        for line in handle:
+            match = TREE_SKEW.match(line.strip())
+            if match:
+                clock, pins, plain, removed = match.groups()
+                if int(pins) == 0:
+                    raise SystemExit(f"{path}: clock {clock} reaches no register")
+                skews[clock] = (float(removed), float(plain))
+    return skews
+
+
+def flat_core_skew(path):
+    """The core clock's latency spread (rise to rise) from a flat timing report."""
     clock = None
     in_latency = False
     with open(path) as handle:
@@ -70,12 +93,12 @@ def clock_skews(path):
             fields = line.split()
             if fields[:1] == ["Clock"]:
                 clock = fields[1]
+                in_latency = False
             elif fields == ["rise", "->", "rise"]:
                 in_latency = True
-            elif in_latency and fields[-1:] == ["skew"] and clock:
-                skews[clock] = float(fields[0])
-                in_latency = False
-    return skews
+            elif in_latency and clock == "core_clk" and fields[-1:] == ["skew"]:
+                return float(fields[0])
+    return None
 
 
 def main():
@@ -89,15 +112,26 @@ def main():
         folder = os.path.join("build", level)
         slvt, hold = netlist_figures(os.path.join(folder, "final.v"), areas)
         spread = chain_spread(os.path.join(folder, "scan_chains.txt"))
-        skews = clock_skews(os.path.join(folder, "final.SS.rpt"))
+        skews = tree_skews(os.path.join(folder, "final.SS.rpt"))
         results = [("slvt_share", slvt, 32.0, "%"), ("hold_buffer_area", hold, 7.0, "%"),
                    ("chain_spread", spread, 1, " flops")]
+        notes = {}
         for clock, limit in SKEW_LIMITS[level].items():
             if clock not in skews:
-                print(f"FAIL targets_{level}_skew_{clock}: no latency report")
+                print(f"FAIL targets_{level}_skew_{clock}: no clock tree skew in the final SS report")
                 failed += 1
                 continue
-            results.append((f"skew_{clock}", skews[clock], limit, " ps"))
+            removed, plain = skews[clock]
+            results.append((f"skew_{clock}", removed, limit, " ps"))
+            notes[f"skew_{clock}"] = f", {plain:.1f} ps without pessimism removal"
+        if level == "pfr_top":
+            core = flat_core_skew(FLAT_REPORT) if os.path.exists(FLAT_REPORT) else None
+            if core is None:
+                print(f"FAIL targets_pfr_top_skew_core_clk: no core clock latency in {FLAT_REPORT}")
+                failed += 1
+            else:
+                results.append(("skew_core_clk", core, FLAT_SKEW_LIMIT, " ps"))
+                notes["skew_core_clk"] = " across the hierarchy, flat"
         for name, value, limit, unit in results:
             key = f"targets_{level}_{name}"
             if value <= limit:
@@ -107,7 +141,7 @@ def main():
             else:
                 word = "FAIL"
                 failed += 1
-            print(f"{word} {key} {value:.1f}{unit} (at most {limit}{unit})")
+            print(f"{word} {key} {value:.1f}{unit} (at most {limit}{unit}){notes.get(name, '')}")
     sys.exit(1 if failed else 0)
 
 
