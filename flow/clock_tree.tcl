@@ -241,14 +241,16 @@ proc report_clock_tree_skew {clock report} {
 # buffers and inverters a slower threshold voltage: the footprint and the wires stay. From
 # the sources down, a cell takes the slowest flavour with which its registers still arrive
 # at least margin before the latest and within the slew limit. Cells above a clock pin of a
-# protected master (a hardened block, whose own tree lies behind the pin) keep their flavour.
+# protected master (a hardened block, whose own tree lies behind the pin), or of a register
+# that the clock does not reach as itself (one behind a generated clock), keep their flavour.
 proc balance_clock_flavors {clock margin slew_limit protected} {
   lassign [clock_network $clock] children pins parent outputs
   set all_pins {}
   set protected_set [dict create]
   dict for {driver list} $pins {
     foreach name $list {
-      if {[regexp $protected [get_property [get_cells [file dirname $name]] ref_name]]} {
+      if {[regexp $protected [get_property [get_cells [file dirname $name]] ref_name]]
+          || [clock_edge_arrival $clock $name max] eq ""} {
         dict set protected_set $name 1
       } else {
         lappend all_pins $name
