@@ -38,5 +38,8 @@ for cell_index in list(layout.each_top_cell()):
         layout.delete_cell_rec(cell_index)
 
 top.name = top_name
-layout.write(out_file)
+# no dates in the file, so that the same DEF and cells give the same GDS, byte for byte
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print("wrote %s with %d cells" % (out_file, layout.cells()))
