@@ -33,9 +33,8 @@ First review
      - RTL assertion in the clock and test unit (a unit test forces a bad
        load and sees it fire), bench run ``scan``, the shift simulation on
        the placed netlists, shift-mode timing at SS and FF
-     - assertion, bench run and shift simulation pass; in the top's first
-       sign-off shift setup passes at SS and FF, and the shift hold misses
-       are reported at AXI ports
+     - assertion, bench run and shift simulation pass; shift-mode setup and
+       hold pass at SS and FF in the top's sign-off (signoff-top-5)
    * - R2
      - The keep-out forces a 50 um column, so the top starts at 29 to 36%
        utilization.
@@ -51,8 +50,8 @@ First review
      - The project's overwrite model, named as the macro model in every
        sign-off configuration.
      - unit test ``tests/unit/macro``, the bench on RTL and netlists
-     - unit test, RTL bench and the partition's gate-level runs pass; the
-       top's gate-level runs are open
+     - unit test, RTL bench and both levels' gate-level runs pass
+       (signoff-part-5, signoff-top-5)
    * - R4
      - A lookup after a core reset reads a list word that was never
        written.
@@ -93,7 +92,8 @@ First review
      - The top copies the configuration onto the core clock next to each
        partition, and status comes back the same way.
      - flat timing across the hierarchy, bench run ``registers``
-     - bench run passes; flat timing does not run yet (listed open)
+     - bench run passes; flat timing passes in both modes at SS and FF
+       (flat-5)
    * - R9
      - The partition outline rested on 0.09 um2 a cell.
      - moderate
@@ -130,9 +130,8 @@ Second review
        pulse, when every group clock is low, and each multiplexer select
        has a clock-gating check in shift.
      - bench run ``scan``, the shift simulation, shift-mode gating checks
-     - bench run and shift simulation pass; the gating checks meet setup in
-       the top's first sign-off, whose shift hold misses are reported at AXI
-       ports
+     - bench run and shift simulation pass; the gating checks pass in the
+       top's sign-off (signoff-top-5)
    * - S2
      - A sender that keeps its credits through a core reset holds 13
        credits for 8 entries and later overflows the lane buffer.

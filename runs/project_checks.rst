@@ -25,8 +25,11 @@ was also seen to fail on a broken input.
      - partition clean, top -29.4 ps setup at SS (listed)
      - a copy with one router violation and a negative hold
    * - Targets (``scripts/check_targets.py``)
-     - see the record of route-1
-     - fails on the real shift-group skews, which are listed
+     - see the record of route-1; the group skew measure of commit
+       4d55335, on route-4, in ``clock_balance.rst``
+     - fails on the real shift-group skews of route-1, which were listed;
+       the measure of 4d55335 failed on a tree with one leaf buffer made
+       slow (226.0 ps) and on a report without its skew line
    * - Floorplan check (``make check-floorplan``)
      - passes at both levels
      - a cell in the keep-out, a partition and a bank turned R0, a cut

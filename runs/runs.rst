@@ -195,3 +195,80 @@ macros. A record of each row sits beside this table.
      - 0
      - see record
      - ``signoff_top_3.rst``
+   * - route-4
+     - e7a9272
+     - pfr_part
+     - GDS
+     - +8.9
+     - 0
+     - +9.4 (FF)
+     - 78 edges over adjusted capacity
+     - 0
+     - see record
+     - ``clock_balance.rst``
+   * - route-4
+     - e7a9272
+     - pfr_top
+     - GDS
+     - +12.8
+     - 0
+     - +15.1 (FF)
+     - 1,040 edges over adjusted capacity
+     - 0
+     - see record
+     - ``clock_balance.rst``
+   * - flat-5
+     - e7a9272
+     - both, flat
+     - flat timing
+     - +9.4
+     - 0
+     - +3.6 (func, FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``clock_balance.rst``
+   * - signoff-part-5
+     - 4d55335
+     - pfr_part
+     - whole sign-off
+     - +16.5
+     - 0
+     - +9.4 (FF)
+     - n/a
+     - 0
+     - 8,889
+     - ``signoff_part_5.rst``
+   * - signoff-top-4
+     - 96bfde6
+     - pfr_top
+     - whole sign-off, FAIL (record)
+     - +0.7
+     - 0
+     - +1.4 (FF)
+     - n/a
+     - 0
+     - see record
+     - ``clock_balance.rst``
+   * - route-5
+     - acf2bd6
+     - pfr_top
+     - GDS
+     - +12.8
+     - 0
+     - +15.1 (FF)
+     - 1,040 edges over adjusted capacity
+     - 0
+     - see record
+     - ``clock_balance.rst``
+   * - flat-6
+     - acf2bd6
+     - both, flat
+     - flat timing
+     - +9.4
+     - 0
+     - +4.6 (func, FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``clock_balance.rst``

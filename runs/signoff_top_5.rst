@@ -1,0 +1,70 @@
+Fifth whole sign-off of the top: SIGNOFF FAIL on levels alone
+=============================================================
+
+Run signoff-top-5 is ``signoff run signoff/pfr_top.toml -j 8 --record`` at
+commit acf2bd6, on route-5 (``clock_balance.rst``). It took 47 minutes
+beside flat-6 and the shift simulation. 28 checks passed, and frozen,
+antenna, rebuilt, faults and record had nothing to judge (``--record``
+wrote the top's rows of ``runs/signoff.csv``). One check failed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+           fail pfr_part: no run of its own has judged this GDS
+   SIGNOFF FAIL pfr_top (not signed off): 28 passed; failed: levels
+
+The partition's whole sign-off (signoff-part-5) had passed on a GDS merged
+at 01:13 from the DEF of route-4. Route-5 merged that GDS again at 03:34
+from the same DEF (same checksum). The merge wrote the date into the file,
+so the second GDS was a new file that no partition run had judged. Commit
+52a3624 makes the merge write no dates: two merges of the partition now give
+the same checksum. Run signoff-part-6 judges the partition's GDS from that
+merge, and the top is to be run again on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-top-3 (route-3)
+     - signoff-top-5 (route-5)
+   * - Setup WNS, func SS
+     - +26.1 ps
+     - +0.5 ps, ``scan_in[16]`` into ``u_part2``
+   * - Setup WNS, shift SS
+     - +82.4 ps
+     - +73.7 ps
+   * - Hold, func SS and FF
+     - +27.9 ps, +5.1 ps
+     - +34.8 ps, +8.5 ps
+   * - Hold, shift FF
+     - +5.1 ps
+     - +8.5 ps
+   * - Clock slew
+     - 28.6 ps
+     - 31.0 ps
+   * - Power at the workload
+     - 571.76 mW
+     - 571.75 mW
+   * - Static drop (limit 1.8%)
+     - 1.713% VDD, 1.222% VSS
+     - 1.68% VDD (11.7 mV), 1.24% VSS (8.7 mV)
+   * - Line and branch coverage
+     - 100%, 100%
+     - 100%, 100%
+   * - Mutants, all and control logic
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+
+The functional setup margin of +0.5 ps at SS is thin. The path runs from
+the ``scan_in`` ports, whose 50 ps functional budget counts from the mean
+register arrival, into a partition's scan input. The balancing moved that
+mean later. The flow's own final report holds +12.8 ps at SS and flat
+timing +9.4 ps (flat-6). This difference from the flow was not traced in
+this run, and it stands as a weakness. Signoff-top-4 (route-4, before
+commit acf2bd6) had held +1.4 ps at FF, from the feedback unit into the
+AXI register file; route-5 holds +8.5 ps there.

@@ -11,39 +11,44 @@ level `pfr_top` holds the lanes, dispatch, feedback builder, list store,
 steering, an AXI4-Lite register file and the clock and test unit with its
 staggered shift clocks.
 
-![Routed top level with its M8 and M9 mesh (run route-3)](runs/pictures/pfr_top_final.png)
+![Routed top level with its M8 and M9 mesh (run route-4)](runs/pictures/pfr_top_final.png)
 
 Both levels are routed to GDS with no router violation. The partition's
-whole sign-off run passes (SIGNOFF PASS, run signoff-part-4), and so does
-the top's (SIGNOFF PASS, run signoff-top-3). Shift-mode power and drop were
-run for the partition and for each of the top's five group slots. Open items, among
-them two skew targets and one flat hold path of -0.4 ps, stand in
-`signoff/pending`, and `runs/` has the record of each run. The RTL is
-frozen at commit d107ac9; a later RTL change needs a reason from a report,
-a review or a failing test.
+whole sign-off run passes (SIGNOFF PASS, run signoff-part-5). The top's
+last whole run (signoff-top-5) passed every check but one: its levels check
+found that the partition's GDS had been merged again after the partition's
+own run, with a new date in the file. The merge now writes no dates, and the
+top is to be run again. Shift-mode power and drop were run for the
+partition and for each of the top's five group slots. Every target that the
+project measures itself passes. Two items stay open in `signoff/pending`:
+the top's levels check, and the partition's shift-slot drop, which is
+scaled from its frame since sign-off takes no window shorter than one group
+clock cycle (a tool row). `runs/` has the record of each run. The RTL is frozen at commit
+d107ac9; a later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock at SS, partition | 741 ps, setup and hold clean at SS and FF | setup +26.7 ps, hold +9.3 ps (sign-off, both modes) | signoff-part-4, 00e30d2 |
-| Core clock at SS, top | 741 ps | setup +16.7 ps at SS, hold +15.0 ps at FF (flow's final report); sign-off slack passes; flat timing -0.4 ps hold at FF on a record-lane input: missed | route-3, signoff-top-3, flat-4, e295cbd |
+| Core clock at SS, partition | 741 ps, setup and hold clean at SS and FF | setup +16.5 ps, hold +9.4 ps at FF (sign-off, both modes) | signoff-part-5, 4d55335 |
+| Core clock at SS, top | 741 ps | sign-off setup +0.5 ps at SS (`scan_in[16]` into `u_part2`), hold +8.5 ps at FF; flow's final report +12.8 ps and +15.1 ps; flat timing +9.4 ps setup at SS, +4.6 ps hold at FF | signoff-top-5, route-5, flat-6, acf2bd6 |
 | Throughput | 8 records a cycle | 8.000 | bench workload, 7728f18 |
 | List interval | 16 cycles at 16 banks | 16.000 (32.000 at 8 banks) | bench workload, 7728f18 |
 | Cells, partition | 70,000 planned, 140,000 ceiling | 49,096 synthesized | signoff-part-4, 00e30d2 |
 | Cells, top's own | 32,000 planned, 64,000 ceiling | 12,461 synthesized | route-1, 8f7833b |
 | Starting utilization | 63% partition, 64% top | 63.01%, 63.99% | place-1, 979b2ce |
 | Plain channels | at most 12 um | 11.91 and 11.89 um | route-1, 8f7833b |
-| SLVT share | at most 32% of cells | 12.5% partition, 8.3% top | route-3, e295cbd |
-| Hold buffers | under 7% of cell area | 4.3% partition, 4.2% top | route-3, e295cbd |
-| Core clock skew across the hierarchy | 120 ps | 100.4 ps at the top to its registers and the partition clock pins, the partitions' own trees not added | route-3, e295cbd |
-| Skew within a shift group | 60 ps | 81.0 ps partition (macro clock pins included), 95.9 ps top group 4, both with the 5% derates: missed | route-3, e295cbd |
-| Static IR drop, partition | 0.6% at the workload's load | 0.430% functional; 0.036% over a shift frame, at most 0.18% over the slot by scaling, since sign-off takes no window under one cycle of the 10 ns group clock (tool: row in `signoff/pending`) | signoff-part-4, 00e30d2; top_grid.rst |
-| Static IR drop, top | 1.8% at the workload's load | 1.713% VDD, 1.222% VSS functional; at most 0.70% in a shift slot (all five run) | signoff-top-3, f03635f; top_grid.rst |
-| Clock pin slew at TT | 60 ps (sign-off) | 34.5 ps partition | signoff-part-4, 00e30d2 |
-| Shift through every chain | passes on the final netlists | 66,124 outputs compared over 3,881 shifts a group, no mismatch | route-3, e295cbd |
-| Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | route-1, 8f7833b |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | signoff-part-4, 00e30d2; signoff-top-3, f03635f |
+| SLVT share | at most 32% of cells | 9.5% partition, 9.8% top | route-5, acf2bd6 |
+| Hold buffers | under 7% of cell area | 3.4% partition, 4.2% top | route-5, acf2bd6 |
+| Core clock skew across the hierarchy | 120 ps | 101.2 ps over every register of the top and the partitions, flat timing at SS with the derates | flat-6, acf2bd6 |
+| Skew within a shift group | 60 ps | 48.9 ps partition (macro clock pins included), 44.5 ps top group 4, at SS with the derates and common-path pessimism removed (57.7 and 75.0 ps without removal) | route-5, acf2bd6 |
+| Static IR drop, partition | 0.6% at the workload's load | 0.419% functional; 0.036% over a shift frame, at most 0.18% over the slot by scaling, since sign-off takes no window under one cycle of the 10 ns group clock (tool: row in `signoff/pending`) | signoff-part-5, 4d55335; top_grid.rst |
+| Static IR drop, top | 1.8% at the workload's load | 1.68% VDD, 1.24% VSS functional; at most 0.70% in a shift slot (all five run on route-3) | signoff-top-5, acf2bd6; top_grid.rst |
+| Clock pin slew at TT | 60 ps (sign-off) | 35.6 ps partition | signoff-part-5, 4d55335 |
+| Shift through every chain | passes on the final netlists | 66,124 outputs compared over 3,881 shifts a group, no mismatch | route-5, acf2bd6 |
+| Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | route-5, acf2bd6 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL on levels alone (the partition's GDS merged again after its run), 28 other checks pass: open | signoff-part-5, 4d55335; signoff-top-5, acf2bd6 |
 
 ## Layout of the repository
 
