@@ -272,3 +272,36 @@ macros. A record of each row sits beside this table.
      - n/a
      - n/a
      - ``clock_balance.rst``
+   * - signoff-top-5
+     - acf2bd6
+     - pfr_top
+     - whole sign-off, FAIL (levels)
+     - +0.5
+     - 0
+     - +8.5 (FF)
+     - n/a
+     - 0
+     - see record
+     - ``signoff_top_5.rst``
+   * - signoff-part-6
+     - 52a3624
+     - pfr_part
+     - whole sign-off
+     - +16.5
+     - 0
+     - +9.4 (FF)
+     - n/a
+     - 0
+     - 8,889
+     - ``signoff_part_5.rst``
+   * - signoff-top-6
+     - 52a3624
+     - pfr_top
+     - whole sign-off, FAIL (stale pending row)
+     - +0.5
+     - 0
+     - +8.5 (FF)
+     - n/a
+     - 0
+     - see record
+     - ``signoff_top_5.rst``

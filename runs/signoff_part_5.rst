@@ -56,3 +56,11 @@ The four control-logic survivors are the ones of signoff-part-4: the
 counter bank's port write enable (line 128), the bank queue's place load
 (line 56, twice) and the ranker's capture gate enable. They have no proof
 of equivalence, and they stay survivors.
+
+Signoff-part-6
+--------------
+
+After commit 52a3624 the partition's GDS was merged again without dates,
+and the whole sign-off was run once more on it (``signoff run
+signoff/pfr_part.toml -j 14``, 35 minutes): SIGNOFF PASS, 28 checks, with
+the same figures as signoff-part-5 (setup +16.5 ps, hold +9.4 ps, 132.13 mW).

@@ -23,8 +23,8 @@ at 01:13 from the DEF of route-4. Route-5 merged that GDS again at 03:34
 from the same DEF (same checksum). The merge wrote the date into the file,
 so the second GDS was a new file that no partition run had judged. Commit
 52a3624 makes the merge write no dates: two merges of the partition now give
-the same checksum. Run signoff-part-6 judges the partition's GDS from that
-merge, and the top is to be run again on it.
+the same checksum. Run signoff-part-6 judged the partition's GDS from that
+merge.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +68,25 @@ timing +9.4 ps (flat-6). This difference from the flow was not traced in
 this run, and it stands as a weakness. Signoff-top-4 (route-4, before
 commit acf2bd6) had held +1.4 ps at FF, from the feedback unit into the
 AXI register file; route-5 holds +8.5 ps there.
+
+Signoff-top-6: SIGNOFF FAIL on a stale pending row
+--------------------------------------------------
+
+The top's whole sign-off was run again (``signoff run signoff/pfr_top.toml
+-j 14``, commit 52a3624, 41 minutes) on the same route-5 layout, with the
+partition's GDS that signoff-part-6 had judged. Its levels item for
+``pfr_part`` now passed. The run had read ``signoff/pending`` at its start,
+while that file still held the row ``pfr_top:levels``, and it failed on that
+row:
+
+.. code-block:: text
+
+   FAIL  levels       1 of 2 items passed
+           fail pending/*: nothing fails under the pending row pfr_top:levels: remove the row
+   SIGNOFF FAIL pfr_top (not signed off): 29 passed; failed: levels
+
+The row is now removed. Every other check passed, with the figures of
+signoff-top-5: setup +0.5 ps at func SS and +73.7 ps at shift SS; hold
++34.8 ps at SS and +8.5 ps at FF; clock slew 31.0 ps; 571.75 mW; drop
+1.68%; mutants 28 of 30 and 19 of 20; record 37 of 37. No whole run of the
+top has passed on these files yet, and one more run is needed.

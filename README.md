@@ -14,16 +14,16 @@ staggered shift clocks.
 ![Routed top level with its M8 and M9 mesh (run route-4)](runs/pictures/pfr_top_final.png)
 
 Both levels are routed to GDS with no router violation. The partition's
-whole sign-off run passes (SIGNOFF PASS, run signoff-part-5). The top's
-last whole run (signoff-top-5) passed every check but one: its levels check
-found that the partition's GDS had been merged again after the partition's
-own run, with a new date in the file. The merge now writes no dates, and the
-top is to be run again. Shift-mode power and drop were run for the
-partition and for each of the top's five group slots. Every target that the
-project measures itself passes. Two items stay open in `signoff/pending`:
-the top's levels check, and the partition's shift-slot drop, which is
-scaled from its frame since sign-off takes no window shorter than one group
-clock cycle (a tool row). `runs/` has the record of each run. The RTL is frozen at commit
+whole sign-off run passes (SIGNOFF PASS, run signoff-part-6). The top's
+last whole run (signoff-top-6) is SIGNOFF FAIL, so the top is not signed
+off. 29 of its checks passed. It failed only on a pending row,
+`pfr_top:levels`, with nothing left under it; the row has been removed,
+and the top needs one more whole run. Shift-mode power and drop were run
+for the partition and for each of the top's five group slots. Every target
+that the project measures itself passes. One item stays open in
+`signoff/pending`: the partition's shift-slot drop is scaled from its
+frame, since sign-off takes no window shorter than one group clock cycle
+(a tool row). `runs/` has the record of each run. The RTL is frozen at commit
 d107ac9; a later RTL change needs a reason from a report, a review or a
 failing test.
 
@@ -48,7 +48,7 @@ failing test.
 | Clock pin slew at TT | 60 ps (sign-off) | 35.6 ps partition | signoff-part-5, 4d55335 |
 | Shift through every chain | passes on the final netlists | 66,124 outputs compared over 3,881 shifts a group, no mismatch | route-5, acf2bd6 |
 | Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | route-5, acf2bd6 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL on levels alone (the partition's GDS merged again after its run), 28 other checks pass: open | signoff-part-5, 4d55335; signoff-top-5, acf2bd6 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL only on a stale pending row (since removed), 29 checks pass: open | signoff-part-6, signoff-top-6, 52a3624 |
 
 ## Layout of the repository
 
