@@ -305,3 +305,14 @@ macros. A record of each row sits beside this table.
      - 0
      - see record
      - ``signoff_top_5.rst``
+   * - signoff-top-7
+     - e107dff
+     - pfr_top
+     - whole sign-off, SIGNOFF PASS
+     - +0.5
+     - 0
+     - +8.5 (FF)
+     - n/a
+     - 0
+     - see record
+     - ``signoff_top_5.rst``

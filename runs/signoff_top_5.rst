@@ -1,5 +1,5 @@
-Fifth whole sign-off of the top: SIGNOFF FAIL on levels alone
-=============================================================
+Fifth to seventh whole sign-off of the top: SIGNOFF PASS at the seventh
+=======================================================================
 
 Run signoff-top-5 is ``signoff run signoff/pfr_top.toml -j 8 --record`` at
 commit acf2bd6, on route-5 (``clock_balance.rst``). It took 47 minutes
@@ -89,4 +89,33 @@ The row is now removed. Every other check passed, with the figures of
 signoff-top-5: setup +0.5 ps at func SS and +73.7 ps at shift SS; hold
 +34.8 ps at SS and +8.5 ps at FF; clock slew 31.0 ps; 571.75 mW; drop
 1.68%; mutants 28 of 30 and 19 of 20; record 37 of 37. No whole run of the
-top has passed on these files yet, and one more run is needed.
+top passed on these files at that point.
+
+Signoff-top-7: SIGNOFF PASS
+---------------------------
+
+The top's whole sign-off was run once more (``signoff run
+signoff/pfr_top.toml -j 14 --out build/so_top7``, commit e107dff, 36
+minutes, of which drc took 2,148 s) on the same route-5 layout and the same
+partition GDS, with the stale row gone from ``signoff/pending``. Every check
+passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 147 s
+   PASS  clocks       16 of 16 items passed, 899 s
+   PASS  lvs          7 of 7 items passed, 990 s
+   PASS  mutants      2 of 2 items passed, 1084 s
+   PASS  ir           2 of 2 items passed, 1098 s
+   PASS  drc          3 of 3 items passed, 2148 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF PASS pfr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of signoff-top-5 and signoff-top-6, as the layout
+is the same: setup +0.5 ps at func SS (``scan_in[16]`` into ``u_part2``),
++73.7 ps at shift SS, +137.5 ps at func TT and +186.4 ps at func FF; hold
++34.8 ps at SS and +8.5 ps at FF in both modes; clock skew 40.1 ps and port
+skew 25.2 ps; clock slew 31.0 ps; 571.75 mW; drop 1.68% (11.7 mV).
+With signoff-part-6 on the partition's GDS, both levels are signed off on
+route-5.

@@ -13,17 +13,15 @@ staggered shift clocks.
 
 ![Routed top level with its M8 and M9 mesh (run route-4)](runs/pictures/pfr_top_final.png)
 
-Both levels are routed to GDS with no router violation. The partition's
-whole sign-off run passes (SIGNOFF PASS, run signoff-part-6). The top's
-last whole run (signoff-top-6) is SIGNOFF FAIL, so the top is not signed
-off. 29 of its checks passed. It failed only on a pending row,
-`pfr_top:levels`, with nothing left under it; the row has been removed,
-and the top needs one more whole run. Shift-mode power and drop were run
-for the partition and for each of the top's five group slots. Every target
-that the project measures itself passes. One item stays open in
-`signoff/pending`: the partition's shift-slot drop is scaled from its
-frame, since sign-off takes no window shorter than one group clock cycle
-(a tool row). `runs/` has the record of each run. The RTL is frozen at commit
+Both levels are routed to GDS with no router violation, and both are
+signed off: the partition's whole sign-off run passes (SIGNOFF PASS, run
+signoff-part-6), and so does the top's (SIGNOFF PASS, run signoff-top-7),
+on the same layouts (route-5). The top's functional setup margin at SS is
+thin (+0.5 ps). Shift-mode power and drop were run for the partition and
+for each of the top's five group slots. Every target that the project
+measures itself passes. One item stays open in `signoff/pending`: the
+partition's shift-slot drop is scaled from its frame, since sign-off takes
+no window shorter than one group clock cycle (a tool row). `runs/` has the record of each run. The RTL is frozen at commit
 d107ac9; a later RTL change needs a reason from a report, a review or a
 failing test.
 
@@ -32,7 +30,7 @@ failing test.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock at SS, partition | 741 ps, setup and hold clean at SS and FF | setup +16.5 ps, hold +9.4 ps at FF (sign-off, both modes) | signoff-part-5, 4d55335 |
-| Core clock at SS, top | 741 ps | sign-off setup +0.5 ps at SS (`scan_in[16]` into `u_part2`), hold +8.5 ps at FF; flow's final report +12.8 ps and +15.1 ps; flat timing +9.4 ps setup at SS, +4.6 ps hold at FF | signoff-top-5, route-5, flat-6, acf2bd6 |
+| Core clock at SS, top | 741 ps | sign-off setup +0.5 ps at SS (`scan_in[16]` into `u_part2`), hold +8.5 ps at FF; flow's final report +12.8 ps and +15.1 ps; flat timing +9.4 ps setup at SS, +4.6 ps hold at FF | signoff-top-7, e107dff; route-5, flat-6, acf2bd6 |
 | Throughput | 8 records a cycle | 8.000 | bench workload, 7728f18 |
 | List interval | 16 cycles at 16 banks | 16.000 (32.000 at 8 banks) | bench workload, 7728f18 |
 | Cells, partition | 70,000 planned, 140,000 ceiling | 49,096 synthesized | signoff-part-4, 00e30d2 |
@@ -48,7 +46,7 @@ failing test.
 | Clock pin slew at TT | 60 ps (sign-off) | 35.6 ps partition | signoff-part-5, 4d55335 |
 | Shift through every chain | passes on the final netlists | 66,124 outputs compared over 3,881 shifts a group, no mismatch | route-5, acf2bd6 |
 | Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | route-5, acf2bd6 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL only on a stale pending row (since removed), 29 checks pass: open | signoff-part-6, signoff-top-6, 52a3624 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (30 checks at the top, 28 in the partition) | signoff-part-6, 52a3624; signoff-top-7, e107dff |
 
 ## Layout of the repository
 
