@@ -119,3 +119,44 @@ is the same: setup +0.5 ps at func SS (``scan_in[16]`` into ``u_part2``),
 skew 25.2 ps; clock slew 31.0 ps; 571.75 mW; drop 1.68% (11.7 mV).
 With signoff-part-6 on the partition's GDS, both levels are signed off on
 route-5.
+
+Cause of the thin functional setup margin
+-----------------------------------------
+
+The path from ``scan_in[16]`` into ``u_part2``'s scan input was traced
+through the stages of route-5 with the flow's timer at SS (probe sessions
+on copies of the route-5 databases, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Slack of this path at func SS
+   * - route-5, routed, before the clock balancing
+     - +130.1 ps
+   * - after the clock balancing, timed in a fresh session
+     - +111.1 ps
+   * - flow's final report (after the ECO's fast-corner hold sessions)
+     - +25.4 ps
+   * - sign-off (signoff-top-7)
+     - +0.5 ps
+
+Two steps take the margin:
+
+- The ECO stage's hold sessions run at FF alone, one corner a session, so
+  they do not see setup at SS. They put two hold buffers (``hold8407``,
+  ``hold8408``, 91.6 ps at SS) on this path, which the partition's view
+  gives a large hold requirement at its scan input. The flow's own slack at
+  SS fell from +111.1 to +25.4 ps, and the design's worst setup slack from
+  +58.9 to +12.8 ps.
+- Sign-off extracts the routes with its own extractor, which reads more
+  capacitance than the router's extraction (9.89 against 9.39 fF on the
+  net that ``rebuffer3370`` drives). On this path the launch clock arrives
+  17.0 ps later, the data takes 15.2 ps longer and the partition's clock
+  pin 7.1 ps later than in the flow's report: 24.9 ps less slack.
+
+Reading the flow's SPEF before the constraints, so that the port budgets'
+reference pin is chosen on the extracted clock tree, as sign-off does,
+moved the flow's figure only from +12.8 to +9.6 ps. The via resistances
+are not the cause: the flow's extraction already holds them (17.16 ohm at
+the via into a cell pin on that net).

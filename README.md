@@ -17,7 +17,9 @@ Both levels are routed to GDS with no router violation, and both are
 signed off: the partition's whole sign-off run passes (SIGNOFF PASS, run
 signoff-part-6), and so does the top's (SIGNOFF PASS, run signoff-top-7),
 on the same layouts (route-5). The top's functional setup margin at SS is
-thin (+0.5 ps). Shift-mode power and drop were run for the partition and
+thin (+0.5 ps): the fast-corner hold repair and sign-off's extraction take
+it from a path into a partition's scan input (traced in
+`runs/signoff_top_5.rst`). Shift-mode power and drop were run for the partition and
 for each of the top's five group slots. Every target that the project
 measures itself passes. One item stays open in `signoff/pending`: the
 partition's shift-slot drop is scaled from its frame, since sign-off takes
