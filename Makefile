@@ -73,7 +73,7 @@ define session
 endef
 
 # Clock tree, routing, ECO and fill of a level: (level folder, constraints, block,
-# shift constraints). Repairs run at the slow corner, hold once more at the fast one in
+# shift constraints, slow-corner setup session after the hold sessions). Repairs run at the slow corner, hold once more at the fast one in
 # a session of its own, and where shift constraints are given, once more against them,
 # since the flow's own constraints cannot hold both modes' port delays on one register.
 # Each stage is reported at both corners, one a session.
@@ -98,13 +98,14 @@ $(1)/route.odb: $(1)/route.sum
 	$$(call session,$(1),$(2),report,FF,route,,route_reportFF)
 
 $(1)/eco.sum: $(1)/route.odb $(2) $(4) $(FLOW_COMMON) flow/stage_eco.tcl flow/stage_hold.tcl flow/stage_report.tcl \
-    flow/$(3)/setup.tcl flow/$(3)/eco.tcl FORCE
+    $(if $(5),flow/stage_setup.tcl) flow/$(3)/setup.tcl flow/$(3)/eco.tcl FORCE
 	$$(inputs_sum)
 
 $(1)/eco.odb: $(1)/eco.sum
 	$$(call session,$(1),$(2),eco,SS,route,eco_slow,eco)
 	$$(call session,$(1),$(2),hold,FF,eco_slow,eco,eco_hold)
 	$(if $(4),$$(call session,$(1),$(4),hold,FF,eco,eco,eco_hold_shift))
+	$(if $(5),$$(call session,$(1),$(2),setup,SS,eco,eco,eco_setup))
 	$$(call session,$(1),$(2),report,SS,eco,,eco_reportSS)
 	$$(call session,$(1),$(2),report,FF,eco,,eco_reportFF)
 
@@ -179,7 +180,7 @@ $(TOP)/place.sum: $(TOP)/floorplan.odb $(TOP_SDC) $(FLOW_COMMON) flow/stage_plac
 $(TOP)/place.odb: $(TOP)/place.sum
 	$(call stage,$(TOP),$(TOP_SDC),place)
 
-$(eval $(call routed_stages,$(TOP),$(TOP_SDC),pfr_top,$(TOP_SHIFT_SDC)))
+$(eval $(call routed_stages,$(TOP),$(TOP_SDC),pfr_top,$(TOP_SHIFT_SDC),slow_recovery))
 
 $(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds $(PART)/pfr_part.lef flow/merge_gds.py
 	$(call merge_gds,$(TOP),pfr_top,$(CURDIR)/$(PART)/pfr_part.lef,$(PART)/final.gds)

@@ -245,7 +245,13 @@ latest register of the level, with a clock slew of at most 50 ps at SS.
 The cells keep their footprint, so no wire moves. At the top, cells above a
 partition clock pin keep their flavour, since the partition's own tree lies
 behind the pin. The setup, slew and hold repairs on the extracted routes
-follow.
+follow, at SS and then for hold at FF, one corner a session. The hold
+sessions at FF do not see setup at SS, and at the top their buffers took
+most of the setup room of the long input paths into a partition's scan
+input. The top therefore repairs setup once more at SS after them, on the
+extracted routes, aiming for 35 ps of slack. That covers what sign-off's
+extraction takes from the longest such path (24.9 ps on ``scan_in[16]``
+into ``u_part2``, whose launch tree and data path take about 870 ps).
 
 The skew of a shift group is measured on the level's own register and
 macro clock pins at SS with the 5% derates, as the worst pair's late less

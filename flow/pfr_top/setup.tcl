@@ -82,6 +82,11 @@ set port_buffer BUFx4_ASAP7_75t_SL
 set setup_margin 5
 set hold_margin 15
 
+# Sign-off's extraction reads more wire capacitance than the flow's, and took
+# 24.9 ps from the input path of scan_in[16] into u_part2 (launch tree and data
+# about 870 ps). The slow-corner session after the hold buffers aims for this.
+set slow_recovery_margin 35
+
 # scan
 set scan_enable_source {pin scan_en pfr_part}
 # out of the chains: the stagger ring and its load enable on the test clock,
