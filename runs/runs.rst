@@ -316,3 +316,47 @@ macros. A record of each row sits beside this table.
      - 0
      - see record
      - ``signoff_top_5.rst``
+   * - shift-slot-1
+     - 23cc0bb
+     - pfr_part
+     - power and drop over group 0's 2 ns slot, refused (no whole cycle)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_grid.rst``
+   * - route-6
+     - 91c05b0
+     - pfr_top
+     - GDS
+     - +35.9
+     - 0
+     - +15.1 (FF)
+     - 1,040 edges over adjusted capacity
+     - 0
+     - see record
+     - ``slow_recovery.rst``
+   * - flat-7
+     - 91c05b0
+     - both, flat
+     - flat timing
+     - +9.4
+     - 0
+     - +3.5 (func, FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``slow_recovery.rst``
+   * - signoff-top-8
+     - 23cc0bb
+     - pfr_top
+     - whole sign-off, FAIL (record)
+     - +25.9
+     - 0
+     - +8.5 (FF)
+     - n/a
+     - 0
+     - see record
+     - ``slow_recovery.rst``

@@ -147,6 +147,18 @@ slot. Runs of the shift variants, ``--only power,ir``:
      - slot 4
      - 28.17 mW
      - 0.569% VDD, 0.399% VSS (1.8%)
+   * - ``pfr_top -D load=shift -D group=0``, route-6
+     - slot 0
+     - 274.67 mW
+     - 0.697% VDD, 0.626% VSS (1.8%)
+   * - ``pfr_top -D load=shift -D group=4``, route-6
+     - slot 4
+     - 28.18 mW
+     - 0.586% VDD, 0.435% VSS (1.8%)
+   * - ``pfr_part -D load=shift_slot`` (shift-slot-1)
+     - group 0's 2 ns slot
+     - refused
+     - refused: the window holds no whole cycle
 
 The power check refuses a window shorter than a cycle of the partition's
 10 ns group clock, so the partition's figures are over the frame. The
