@@ -147,9 +147,9 @@ slot. Runs of the shift variants, ``--only power,ir``:
      - slot 4
      - 28.17 mW
      - 0.569% VDD, 0.399% VSS (1.8%)
-   * - ``pfr_top -D load=shift -D group=0``, route-6
-     - slot 0
-     - 274.67 mW
+   * - ``pfr_top -D load=shift -D group=N``, N from 0 to 3, route-6
+     - slot N
+     - 274.67 to 274.68 mW
      - 0.697% VDD, 0.626% VSS (1.8%)
    * - ``pfr_top -D load=shift -D group=4``, route-6
      - slot 4
@@ -172,7 +172,7 @@ Drop maps, drawn by ``scripts/ir_map.py`` from the runs' pin voltages (2 um
 squares, blue no drop, red the worst of the map, black no pin of the top's
 own: the partitions and the macros): functional load on route-3,
 ``pictures/pfr_top_ir_func_VDD.png`` (worst 11.99 mV) and
-``pictures/pfr_top_ir_func_VSS.png`` (8.56 mV); shift slot 0,
+``pictures/pfr_top_ir_func_VSS.png`` (8.56 mV); shift slot 0 on route-6,
 ``pictures/pfr_top_ir_shift_g0_VDD.png`` (4.88 mV) and
 ``pictures/pfr_top_ir_shift_g0_VSS.png`` (4.38 mV); the partition's shift
 frame, ``pictures/pfr_part_ir_shift_VDD.png`` (0.23 mV) and
