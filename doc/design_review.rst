@@ -34,7 +34,7 @@ First review
        load and sees it fire), bench run ``scan``, the shift simulation on
        the placed netlists, shift-mode timing at SS and FF
      - assertion, bench run and shift simulation pass; shift-mode setup and
-       hold pass at SS and FF in the top's sign-off (signoff-top-7)
+       hold pass at SS and FF in the top's sign-off (signoff-top-9)
    * - R2
      - The keep-out forces a 50 um column, so the top starts at 29 to 36%
        utilization.
@@ -51,7 +51,7 @@ First review
        sign-off configuration.
      - unit test ``tests/unit/macro``, the bench on RTL and netlists
      - unit test, RTL bench and both levels' gate-level runs pass
-       (signoff-part-6, signoff-top-7)
+       (signoff-part-6, signoff-top-9)
    * - R4
      - A lookup after a core reset reads a list word that was never
        written.
@@ -131,7 +131,7 @@ Second review
        has a clock-gating check in shift.
      - bench run ``scan``, the shift simulation, shift-mode gating checks
      - bench run and shift simulation pass; the gating checks pass in the
-       top's sign-off (signoff-top-7)
+       top's sign-off (signoff-top-9)
    * - S2
      - A sender that keeps its credits through a core reset holds 13
        credits for 8 entries and later overflows the lane buffer.

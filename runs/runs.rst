@@ -360,3 +360,14 @@ macros. A record of each row sits beside this table.
      - 0
      - see record
      - ``slow_recovery.rst``
+   * - signoff-top-9
+     - bb3d336
+     - pfr_top
+     - whole sign-off, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +8.5 (FF)
+     - n/a
+     - 0
+     - see record
+     - ``slow_recovery.rst``

@@ -51,18 +51,18 @@ pfr_top,bench_shift_to_ns_g1,13249.5
 pfr_top,bench_shift_to_ns_g2,13251.5
 pfr_top,bench_shift_to_ns_g3,13253.5
 pfr_top,bench_shift_to_ns_g4,13255.5
-pfr_top,cell_area_um2,2739.77
+pfr_top,cell_area_um2,2739.74
 pfr_top,core_area_um2,151739
 pfr_top,die_area_um2,155127
 pfr_top,excepted_endpoints,15
 pfr_top,exceptions,16
-pfr_top,hold_slack_ns,0.008549
+pfr_top,hold_slack_ns,0.008548
 pfr_top,list_interval_by_banks,256
 pfr_top,max_delays_ns,0.741
 pfr_top,multicycles,10
 pfr_top,period_ns,0.741
 pfr_top,power_mw,571.753
-pfr_top,setup_slack_ns,0.000474
+pfr_top,setup_slack_ns,0.025863
 pfr_top,synth_cells,12453
 pfr_top,timed_endpoints,20920
-pfr_top,wire_length_um,254772
+pfr_top,wire_length_um,254774

@@ -1,5 +1,5 @@
-Setup at SS after the hold sessions: route-6 and flat-7
-=======================================================
+Setup at SS after the hold sessions: route-6, flat-7 and signoff-top-9
+======================================================================
 
 Run route-6 is ``make final gds`` at commit 91c05b0. The partition did not
 run again, since none of its inputs changed, and its GDS keeps the
@@ -111,3 +111,25 @@ Shift slots on route-6 (``--only power,ir``): slots 0 to 3 give 274.67 to
 274.68 mW and 0.697% VDD, 0.626% VSS, since the configuration counts every
 partition alike; slot 4 gives 28.18 mW and 0.586% VDD, 0.435% VSS, against
 1.8%.
+
+Signoff-top-9: SIGNOFF PASS
+---------------------------
+
+``signoff run signoff/pfr_top.toml -j 8 --record`` at commit bb3d336 on the
+same route-6 layout, 49 minutes beside the shift-slot runs. Every check
+passed, and record had nothing to judge, since ``--record`` wrote the top's
+rows of ``runs/signoff.csv`` again:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 296 s
+   PASS  ir           2 of 2 items passed, 1123 s
+   PASS  mutants      2 of 2 items passed, 2122 s
+   PASS  drc          3 of 3 items passed, 2968 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS pfr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are those of signoff-top-8: setup +25.9 ps at func SS, hold
++8.5 ps at FF, 571.75 mW, drop 1.68%, clock slew 31.0 ps. The mutants
+check caught 28 of 30 and 19 of 20, with the survivors of earlier runs.

@@ -170,9 +170,9 @@ partition's 10,220 scan flops (50.5%) toggled in the measured frame.
 
 Drop maps, drawn by ``scripts/ir_map.py`` from the runs' pin voltages (2 um
 squares, blue no drop, red the worst of the map, black no pin of the top's
-own: the partitions and the macros): functional load on route-3,
-``pictures/pfr_top_ir_func_VDD.png`` (worst 11.99 mV) and
-``pictures/pfr_top_ir_func_VSS.png`` (8.56 mV); shift slot 0 on route-6,
+own: the partitions and the macros): functional load on route-6
+(signoff-top-9), ``pictures/pfr_top_ir_func_VDD.png`` (worst 11.74 mV) and
+``pictures/pfr_top_ir_func_VSS.png`` (8.68 mV); shift slot 0 on route-6,
 ``pictures/pfr_top_ir_shift_g0_VDD.png`` (4.88 mV) and
 ``pictures/pfr_top_ir_shift_g0_VSS.png`` (4.38 mV); the partition's shift
 frame, ``pictures/pfr_part_ir_shift_VDD.png`` (0.23 mV) and
