@@ -25,20 +25,20 @@ EQ_DROP_SCAN_OUT = perl -0pe 's/^(module\s+\S+\s*\([^;]*?)\s*\bscan_out\b\s*,/$$
 
 # $(1): level, $(2): netlist, $(3): stages, $(4): RTL, $(5): reference options, $(6): job lines
 define eq_level
-	@test -n "$(realpath $(BUILD))" || { echo "FAIL eqcheck-$(1): no build folder"; exit 1; }
-	@test -f $(2) || { echo "FAIL eqcheck-$(1): no netlist $(2)"; exit 1; }
-	@test -f $(3)/hints.lec || { echo "FAIL eqcheck-$(1): no synthesis stages in $(3), synthesize again"; exit 1; }
+	@test -n "$(realpath $(BUILD))" || { echo "FAIL equivalence-$(1): no build folder"; exit 1; }
+	@test -f $(2) || { echo "FAIL equivalence-$(1): no netlist $(2)"; exit 1; }
+	@test -f $(3)/hints.lec || { echo "FAIL equivalence-$(1): no synthesis stages in $(3), synthesize again"; exit 1; }
 	@rm -rf $(EQ_DIR)/$(1)
 	@mkdir -p $(EQ_DIR)/$(1)/in
 
 	@$(EQ_REF_TOOL) ref --top pfr_$(1) $(addprefix --lib ,$(EQ_LIBS)) $(5) --remove-port scan_out \
 	  --threads $(EQ_THREADS) --findings $(EQ_DIR)/$(1)/in/findings.txt -o $(EQ_DIR)/$(1)/in/ref.v $(4) \
-	  > $(EQ_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/$(1)/ref.log; echo "FAIL eqcheck-$(1): reference"; exit 1; }
+	  > $(EQ_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/$(1)/ref.log; echo "FAIL equivalence-$(1): reference"; exit 1; }
 
 	@$(EQ_DROP_SCAN_OUT) $(2) > $(EQ_DIR)/$(1)/in/net.v
 	@grep -qE '^\s*wire(\s+\[[0-9]+:0\])?\s+scan_out;' $(EQ_DIR)/$(1)/in/net.v \
 	  && ! grep -qE '^\s*output\b.*\bscan_out\b' $(EQ_DIR)/$(1)/in/net.v \
-	  || { echo "FAIL eqcheck-$(1): scan_out is still a port of the netlist copy"; exit 1; }
+	  || { echo "FAIL equivalence-$(1): scan_out is still a port of the netlist copy"; exit 1; }
 	@cp -r $(3) $(EQ_DIR)/$(1)/in/stages
 
 	@{ echo "input_paths:"; \
@@ -65,23 +65,23 @@ define eq_level
 	  and .comparison.compare_points_compared == .comparison.compare_points_comparable \
 	  then .comparison.compare_points_compared else "none" end' report.json 2>/dev/null); \
 	if [ $$rc -eq 0 ] && [ -n "$$points" ] && [ "$$points" != none ]; then \
-	  echo "PASS eqcheck-$(1): $$points points proved in $$seconds s"; \
-	else echo "FAIL eqcheck-$(1): exit $$rc after $$seconds s, points proved: $${points:-none} ($(EQ_DIR)/$(1))"; exit 1; fi
+	  echo "PASS equivalence-$(1): $$points points proved in $$seconds s"; \
+	else echo "FAIL equivalence-$(1): exit $$rc after $$seconds s, points proved: $${points:-none} ($(EQ_DIR)/$(1))"; exit 1; fi
 endef
 
 comma := ,
 space := $(subst x,,x x)
 
-.PHONY: eqcheck eqcheck-part eqcheck-top
+.PHONY: equivalence equivalence-part equivalence-top
 
-eqcheck: eqcheck-part eqcheck-top
+equivalence: equivalence-part equivalence-top
 
-eqcheck-part:
+equivalence-part:
 	$(call eq_level,part,$(EQ_PART_NETLIST),$(EQ_PART_STAGES),$(EQ_PART_RTL),,\
 	  clock:~['clk'] constants:~{scan_en:~0})
 
 # The control rule is off with two clocks, so glitches on the generated clocks and
 # crossings are not checked here and are left to sign-off.
-eqcheck-top:
+equivalence-top:
 	$(call eq_level,top,$(EQ_TOP_NETLIST),$(EQ_TOP_STAGES),$(EQ_TOP_RTL),--blackbox pfr_part,\
 	  clock:~['clk'$(comma)~'scan_clk'] control_rule:~off constants:~{scan_en:~0$(comma)~test_mode:~0})
