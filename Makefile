@@ -10,7 +10,7 @@ TOP_SHIFT_SDC = constraints/pfr_top_shift.sdc constraints/pfr_top_common.sdc
 FLOW_COMMON = flow/kit.tcl flow/common.tcl flow/clock_tree.tcl flow/scan.tcl tools/pnr.mk $(PNR_HOOKS)
 PART_VIEWS = $(PART)/pfr_part.lef $(PART)/pfr_part.SS.lib $(PART)/pfr_part.TT.lib $(PART)/pfr_part.FF.lib
 
-.PHONY: all synth floorplan place clock route eco final gds views check-floorplan clean FORCE
+.PHONY: all synth floorplan place clock route eco final gds check-floorplan clean FORCE
 .PHONY: part-floorplan part-place part-clock part-route part-eco part-final part-gds part-abstract
 .PHONY: top-floorplan top-place top-clock top-route top-eco top-final top-gds
 
@@ -26,7 +26,6 @@ route: part-route top-route
 eco: part-eco top-eco
 final: part-final top-final part-abstract
 gds: part-gds top-gds
-views: part-abstract
 
 part-floorplan: $(PART)/floorplan.odb
 part-place: $(PART)/place.odb
@@ -46,11 +45,12 @@ top-gds: $(TOP)/final.gds
 
 # A stage reruns when the content of its inputs changes, not their dates. The
 # sum file is remade on every call and rewritten only when a hash or the tool's
-# command line differs, and the stage depends on it.
+# command line differs, and the stage depends on it. Each call writes its own
+# scratch file, since the steps of make signoff may remake a sum side by side.
 define inputs_sum
 	@mkdir -p $(@D)
-	@{ echo '$(PNR_RUN)'; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(PNR_RUN)'; sha256sum $(filter-out FORCE,$^); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 FORCE:
@@ -218,3 +218,6 @@ clean:
 	rm -rf $(PART) $(TOP)
 
 include ci.mk
+include signoff.mk
+-include scripts/pictures.mk
+-include scripts/test_views.mk

@@ -1,7 +1,9 @@
-# continuous integration: function, unit tests, the flow at full size, early sign-off and the floorplan check
+# continuous integration: the function checks of both levels with coverage and mutants, the unit
+# tests, the bench at 8 banks, the four-state reset check, synthesis and the size check; the layout
+# and every check on it are left to make signoff
 
 CI_OUT = $(BUILD)/ci
-CI_JOBS = 8
+CI_JOBS = 7
 comma := ,
 
 # each step is run even when an earlier one failed, and counted
@@ -12,28 +14,27 @@ define ci_step
 	else tail -n 25 $(CI_OUT)/$(1).log; echo "FAIL $(1)"; echo $(1) >> $(CI_OUT)/failed; fi
 endef
 
-.PHONY: ci ci-function ci-flow
+FUNCTION_CHECKS = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
+.PHONY: ci
+
+# The partition's function checks run in the background beside the rest, and their step waits for
+# the exit code that they leave.
 ci:
 	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT); touch $(CI_OUT)/passed $(CI_OUT)/failed
 	$(call ci_step,lock,signoff lock)
-	$(call ci_step,top-function,signoff run signoff/pfr_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(CI_JOBS) --out $(CI_OUT)/top-function)
-	$(call ci_step,part-function,signoff run signoff/pfr_part.toml --only lock$(comma)design$(comma)bench -j $(CI_JOBS) --out $(CI_OUT)/part-function)
+	@( signoff run signoff/pfr_part.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/part-function \
+	  > $(CI_OUT)/part-function.run 2>&1; echo $$? > $(CI_OUT)/part-function.rc ) &
+	$(call ci_step,top-function,signoff run signoff/pfr_top.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/top-function)
 	$(call ci_step,macro-model,$(MAKE) --no-print-directory macro-test)
 	$(call ci_step,unit-top,$(MAKE) --no-print-directory unit-top)
 	$(call ci_step,unit-part,$(MAKE) --no-print-directory unit-part)
 	$(call ci_step,bench-banks8,$(MAKE) --no-print-directory bench-banks8)
 	$(call ci_step,xprop-rtl,$(MAKE) --no-print-directory xprop-rtl)
-	$(call ci_step,flow,$(MAKE) --no-print-directory final gds)
-	$(call ci_step,flow-results,python3 scripts/judge_flow.py pfr_part pfr_top)
-	$(call ci_step,part-early,signoff run signoff/pfr_part.toml --early $(PART)/place.def -j $(CI_JOBS) --out $(CI_OUT)/part-early)
-	$(call ci_step,top-early,signoff run signoff/pfr_top.toml --early $(TOP)/place.def -j $(CI_JOBS) --out $(CI_OUT)/top-early)
-	$(call ci_step,bump-sources,$(MAKE) --no-print-directory check-bump-sources)
-	$(call ci_step,floorplan-check,$(MAKE) --no-print-directory check-floorplan)
-	$(call ci_step,xprop-netlist,$(MAKE) --no-print-directory xprop-netlist XPROP_PART_NETLIST=$(PART)/final.v XPROP_TOP_NETLIST=$(TOP)/final.v)
-	$(call ci_step,shift-sim,$(MAKE) --no-print-directory shift-sim SHIFT_STAGE=final)
-	$(call ci_step,flat-timing,$(MAKE) --no-print-directory -j 4 flat-timing)
-	$(call ci_step,targets,python3 scripts/check_targets.py pfr_part pfr_top)
-	$(call ci_step,equivalence,$(MAKE) --no-print-directory eqcheck)
+	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
+	$(call ci_step,part-size,signoff run signoff/pfr_part.toml --only size -j 2 --out $(CI_OUT)/part-size)
+	$(call ci_step,top-size,signoff run signoff/pfr_top.toml --only size -j 2 --out $(CI_OUT)/top-size)
+	$(call ci_step,part-function,while [ ! -s $(CI_OUT)/part-function.rc ]; do sleep 10; done; \
+	  cat $(CI_OUT)/part-function.run; exit $$(cat $(CI_OUT)/part-function.rc))
 	@echo "$$(wc -l < $(CI_OUT)/passed) passed, $$(wc -l < $(CI_OUT)/failed) failed"
 	@[ ! -s $(CI_OUT)/failed ]

@@ -18,7 +18,7 @@ was also seen to fail on a broken input.
        three-round scan enable drop and a capture, no mismatch, every
        group with equal shifts and pulses
      - a partition netlist with one scan input tied low (2,644 mismatches)
-   * - Equivalence of each routed netlist with the RTL (``make eqcheck``)
+   * - Equivalence of each routed netlist with the RTL (``make equivalence``)
      - partition 1,779 of 1,779 points in 17 s, top 1,166 of 1,166 in 4 s
      - a partition netlist with one AND gate turned OR
    * - Flow results (``scripts/judge_flow.py``)

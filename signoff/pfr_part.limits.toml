@@ -25,3 +25,9 @@ name = ["shift_clk", "clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at RTL freeze: the core of 167.13 x 179.82 um that the 63% starting
+# utilization gives at 16 banks, which is also the die
+[[goal]]
+figure = "die_area_um2"
+max = 30054

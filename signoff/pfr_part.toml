@@ -56,3 +56,12 @@ output_ns = [0.0, 8.2]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# views that chip integration keeps, committed under views/ and renewed by make update-views
+[[rebuilt]]
+committed = "views/pfr_part.lef"
+built = "build/views/pfr_part.lef"
+
+[[rebuilt]]
+committed = "views/pfr_part.*.lib"
+built = "build/views/pfr_part.*.lib"

@@ -86,3 +86,9 @@ min = 8.0
 figure = "list_interval_by_banks"
 value = "bench_list_interval_cycles * bench_counter_banks"
 max = 256
+
+# outline at RTL freeze: the die that the partition array, the 12 um channels,
+# the east macro band and the 64% starting utilization give (155,127 um2 measured)
+[[goal]]
+figure = "die_area_um2"
+max = 155130
