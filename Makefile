@@ -219,5 +219,5 @@ clean:
 
 include ci.mk
 include signoff.mk
--include scripts/pictures.mk
+include scripts/pictures.mk
 -include scripts/test_views.mk

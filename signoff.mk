@@ -15,9 +15,14 @@ SLOT_STEPS = $(foreach group,$(TOP_SLOTS),top-shift-g$(group))
 SIGNOFF_STEPS = flow-part views-part flow-top views-top signoff-part part-shift shift_slot_pfr_part \
   shift_slot_pfr_part_bound $(CHECK_STEPS) signoff-top $(SLOT_STEPS) pictures views
 
-.PHONY: signoff signoff-steps signoff-summary
+.PHONY: signoff signoff-deps signoff-steps signoff-summary
 
-signoff:
+# the drop maps are drawn with the system Python's plotting package
+signoff-deps:
+	@$(PICTURE_PYTHON) -c 'import matplotlib, numpy' 2> /dev/null || \
+	  { apt-get update -qq && apt-get install -y -qq --no-install-recommends python3-matplotlib python3-numpy > /dev/null; }
+
+signoff: signoff-deps
 	rm -rf $(SIGNOFF_OUT)
 	mkdir -p $(STEPS)
 	-$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps
