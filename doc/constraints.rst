@@ -152,12 +152,12 @@ only case analysis is ``scan_en`` = 0 in ``func``.
 The flow files hold no case analysis on ``test_mode`` or ``scan_en``, so the
 repair steps see the shift paths and fix their hold. The top's flow file also
 gives the functional ports their shift delays against ``shift_g4``, beside the
-functional ones, because hold at the AXI inputs missed in shift without them. ``test_mode`` is cut
-there, because it is static and set before any clock runs. At the partition
-the flow file has the core clock alone, because the scan paths share its
-tree and its edge. ``scan_en`` is then given 220 ps against the core clock,
-which leaves it the same 500 ps inside the partition that the shift mode
-allows.
+functional ones, because hold at the AXI inputs missed in shift without them.
+``test_mode`` is cut there, because it is static and set before any clock
+runs. At the partition the flow file has the core clock alone, because the
+scan paths share its tree and its edge. ``scan_en`` is then given 220 ps
+against the core clock, which leaves it the same 500 ps inside the partition
+that the shift mode allows.
 
 Top port budgets
 ----------------
@@ -206,18 +206,44 @@ Top port budgets
      - ``shift_g4``
      - 0 to 4000
 
-The scan ports carry no data in ``func``, but the last flip-flop of a chain
-still toggles in capture, so they stay timed there rather than cut. The tester
-holds ``scan_in`` in ``func``, so its delay is at most 50 ps from the port
-registers' mean arrival. A 100 ps delay there cost 22 ps of setup on a scan
-input that runs about 190 um to its partition pin with hold buffers on it, and
-sign-off takes no maximum of 0 as a budget. In shift every functional port register belongs to group 4, and the
-tester holds functional inputs with the timing of the scan ports.
+In shift every functional port register belongs to group 4, and the tester
+holds functional inputs with the timing of the scan ports.
 
 ``scan_en`` may change up to 4 ns after the ``scan_clk`` rising edge that
 starts the frame (group 0's pulse) and is loaded 9 ns after that edge. Its
 port path is a five-cycle multicycle of ``scan_clk``, counted back from the
 load, with hold at the load one frame earlier.
+
+Scan ports in functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tester holds the scan ports static in ``func``, and ``scan_en`` is held
+at 0 there, but the scan ports keep a delay against the core clock rather than
+a false path. The functional mode also times at-speed capture, which runs on
+the core clock with the chains in place. In capture the last flip-flop of each
+chain takes functional data on every pulse and drives its ``scan_out`` port,
+and ``scan_in`` still reaches the first flip-flop's SI pin. Holding
+``scan_en`` low does not take these endpoints out of the timer. The kit's scan
+flip-flop keeps setup and hold checks on SI that do not depend on SE, beside
+those that do, and the partition's timing model, written with ``scan_en``
+free, has plain setup and hold arcs on ``scan_in`` and clock-to-output arcs on
+``scan_out``. Without delays these ports would be unconstrained, which
+sign-off's constrained check rejects. A false path in ``func`` would be one
+more exception to justify, and it would leave the paths from ``scan_in`` to
+the first stage and from the last stage to ``scan_out`` untimed at chip
+level, where the chip's test access logic drives and loads these pins and
+need not be static while the core clock runs. A budget keeps setup and hold
+on them instead.
+
+The budget is small because the tester holds ``scan_in``: at most 50 ps for
+``scan_in`` and 100 ps for ``scan_out`` from the port registers' mean
+arrival, since sign-off takes no maximum of 0 as a budget. The worst
+functional setup path at sign-off is ``scan_in[23]`` into ``u_part2``'s
+``scan_in[7]`` (+25.9 ps at SS in signoff-top-9). It crosses about 225 um
+from the north edge to the partition's pin, through 102 ps of hold buffers
+that the fast corner needs, while the partition's clock pin is reached about
+275 ps before the reference register of the budget. A 100 ps input budget had
+cost 22 ps of setup on such a path.
 
 Partition port budgets
 ----------------------

@@ -28,14 +28,26 @@ Levels and units
    * - Top
      - ``pfr_top``
      - 1
-     - 32,000 of its own
+     - 12,500 of its own
    * - Partition
      - ``pfr_part``
      - ``u_part0`` to ``u_part3``
-     - 70,000 each
+     - 49,100 each
 
 The partition is hardened once and placed four times. ``u_partN`` owns
 source leaves 128N to 128N+127.
+
+The planned sizes are those of the synthesized design at 16 counter banks,
+rounded up. The specification's first estimates, 70,000 cells a partition and
+32,000 of the top's own, were made before any RTL existed. The RTL carries
+every function of the interface specification at 16 banks, the top of the
+sizing parameter's range, and synthesizes to 49,096 standard cells in the
+partition (its 16 macros aside) and 12,453 of the top's own (its four macros
+and the four partition instances aside), the synthesized cell counts of
+sign-off runs signoff-part-6 and signoff-top-9. Reaching the first estimates
+would take logic that serves no function, and a smaller design would need
+fewer banks, which halves the list rate. The plan therefore follows the
+synthesized size.
 
 .. list-table::
    :header-rows: 1
@@ -283,11 +295,11 @@ group pulse, which bounds the scan enable's distribution and the
 multiplexers' clock-gating checks at both corners.
 
 Scan chains run inside one group each, eight to a group, with lengths in a
-group within one flip-flop. The stagger ring, the sampled scan enable and
-the first stage of each reset synchronizer are the only flip-flops outside
-the chains. The ring and the sampled enable run on ``scan_clk`` and must not
-shift themselves. A synchronizer's first stage must not end a chain, where
-it would look like a crossing.
+group within one flip-flop. The stagger ring with its load enable, the
+sampled scan enable and the first stage of each reset synchronizer are the
+only flip-flops outside the chains. The ring and the sampled enable run on
+``scan_clk`` and must not shift themselves. A synchronizer's first stage must
+not end a chain, where it would look like a crossing.
 
 Because the stagger puts 2 ns between neighbouring groups, every path from
 one group to another has at least 2 ns of setup and 2 ns of hold margin in
@@ -314,31 +326,40 @@ of inversions from the scan input.
    * - Level
      - Scan flip-flops
      - Chains
-     - Lengths
+     - Lengths, as built
    * - Partition (group N in ``u_partN``)
-     - 9,449
+     - 10,220
      - 8, ``scan_in[7:0]``
-     - 1,181 and 1,182
+     - 1,278 (chains 0 to 3) and 1,277 (chains 4 to 7)
    * - Top (group 4)
-     - 3,721
+     - 3,718
      - 8, ``scan_in[39:32]``
-     - 465 and 466
+     - 465 (ports 32 to 37) and 464 (ports 38 and 39)
+
+Every register of the partition is in a chain. At the top, 3,727 registers
+less the nine outside the chains leave 3,718.
 
 Floorplan
 ---------
 
 Both levels are floorplanned by scripts that find macros, partitions and
 ports by query. Sizes below are in micrometres. Rows are 0.27 um high and
-sites 0.054 um wide, and every outline, channel and band is a whole number
-of rows or sites.
+sites 0.054 um wide, and every core outline is a whole number of rows and
+sites. At the top the partition origins also lie on the 0.048 um pitch of the
+M4 and M5 tracks, so that the partitions' pins fall on the top's tracks, and
+the west band and both channels grow to that pitch. The figures marked as
+built were measured from the routed layouts (``final.def`` in each level's
+build folder) and the floorplan logs.
 
 Partition
 ~~~~~~~~~
 
 The partition holds its 16 counter banks in four columns of four. A column
-is 168 um tall, four banks of 42 um, and the core adds 11.82 um of full-width
-rows along the pin edge, so the core is 666 rows or 179.82 um high. The
-width was fixed from the first synthesis at 63% starting utilization, which
+is 169.73 um tall, four banks of 42 um stacked with gaps of 0.576 um (12
+track pitches), because a pin at a bank's bottom edge cannot be reached beside
+the obstruction of the bank below. The core adds 10.09 um of full-width rows
+along the pin edge, so it is 666 rows or 179.82 um high. The width was fixed
+from the first synthesis (run synth-1) at 63% starting utilization, which
 counts standard cells with their scan flip-flops and the macros, and leaves
 out taps:
 
@@ -356,7 +377,15 @@ out taps:
    * - Core width, 30,057 / 179.82, rounded to 3,095 sites
      - 167.13 um
    * - Core, which is also the die
-     - 167.13 x 179.82 um, 63.01% at the floorplan
+     - 167.13 x 179.82 um (30,053.3 um2), 63.01% at the floorplan
+
+The outline is built exactly as derived. It is 3,095 sites by 666 rows with
+its origin at (0, 0), so no pitch rounding applies, and sign-off measures the
+same 30,053.3 um2 (``die_area_um2`` in signoff-part-6) against the locked
+limit of 30,054 um2. The outline stayed fixed when the RTL grew to its frozen
+size. The frozen netlist (49,096 cells, 10,220 flip-flops) has 7,233.7 um2 of
+standard cells at the floorplan, and its scan swap adds 0.0729 um2 a
+flip-flop, so with the banks it fills the core to 63.9%.
 
 The outer columns lie flush with the west and east core edges, so no row
 is left between a bank and the edge. Each inner column faces its outer
@@ -400,68 +429,105 @@ no row beside a bank is shorter than that.
 
 Every port lies on the north edge, on M5, because that edge faces the top's
 horizontal channel in both rows of the array. Ports are grouped by the
-unit they serve, left to right as the data flows:
+unit they serve, left to right as the data flows. The floorplan gives each
+group a stretch of the edge, and the pin placer packs the group inside it:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Stretch of the north edge
+     - Pin centres as built
    * - ``rec_*``
      - 50.1 to 76.9
+     - 62.12 to 76.52
    * - ``cfg_*``, ``rst``
      - 76.9 to 82.7
+     - 77.10 to 82.67
    * - ``clk``
-     - at 83.6, the middle of the edge
+     - at the middle of the edge
+     - 83.58
    * - ``scan_*``, ``stat_*``
      - 84.4 to 88.6
+     - 84.49 to 86.70
    * - ``list_*``
      - 88.6 to 120.3
+     - 88.62 to 120.30
 
 ``clk`` is placed at the middle so that the clock and test unit at the
 crossing of the top's channels is equally far from all four partition clock
 pins. Signal routing uses M2 to M6.
 
-The grid has M1 and M2 rails on every row, M5 straps of 0.12 um and M6
-straps of 0.288 um, both in VDD and VSS pairs on a 4.32 um pitch. The M6
-straps are the supply pins of the partition, and no other layer carries a
-supply pin. The M5 straps cross the banks and join their M4 supply pins.
+The grid has M1 and M2 rails on every row, M5 straps of 0.12 um in VDD and
+VSS pairs on a 2.16 um pitch, and M6 straps of 0.288 um in pairs on a
+4.32 um pitch. The 42 M6 straps of each net are the supply pins of the
+partition, and no other layer carries a supply pin. The M5 straps cross the
+banks and join their M4 supply pins.
 
 Top
 ~~~
 
 The four partitions form a 2 x 2 array, with ``u_partN`` in column N mod 2
 and row N div 2. The north row is mirrored (MX), so every partition's pin
-edge faces the horizontal channel. Both channels are 11.88 um wide, 44 rows
-or 220 sites, under the 12 um limit for plain channels. The die is derived
-from the partition outline:
+edge faces the horizontal channel. The channels were planned at 11.88 um,
+44 rows or 220 sites, under the 12 um limit for plain channels, and grow
+slightly when the partition origins are put on the 0.048 um track pitch. The
+die is derived from the partition outline:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
-   * - Core height, 2 x 179.82 + 11.88
-     - 371.52 um
-   * - Core width, west band 9.018 + 2 x 167.13 + 11.88 + east band 52.92
-     - 408.078 um
+     - Planned
+     - As built
+   * - West band, from the core edge to the partitions
+     - 9.018
+     - 9.024, so that the partition origin 2.16 + 9.024 = 11.184 is 233
+       track pitches
+   * - Column step, partition and vertical channel
+     - 167.13 + 11.88 = 179.01
+     - 179.04 (3,730 pitches), a channel of 11.91
+   * - Row step, partition and horizontal channel
+     - 179.82 + 11.88 = 191.70
+     - 191.712 (3,994 pitches), a channel of 11.892
+   * - Core width, west band + column step + 167.13 + east band 52.92
+     - 408.078 (7,557 sites)
+     - 408.114, rounded up to 408.132 (7,558 sites)
+   * - Core height, row step + 179.82
+     - 371.52 (1,376 rows)
+     - 371.532, rounded up to 371.79 (1,377 rows)
    * - Margin between core and die on each side
-     - 2.16 um
+     - 2.16
+     - 2.16
    * - Die
-     - 412.398 x 375.84 um, aspect 1.10
+     - 412.398 x 375.84, 154,995.7 um2
+     - 412.452 x 376.11, 155,127.3 um2, aspect 1.10
+
+The as-built die is the one in ``DIEAREA`` of the top's ``final.def`` and in
+``die_area_um2`` of signoff-top-9, and the locked limit of 155,130 um2 was
+set from it. It is 131.7 um2 larger than planned, one site wider and one row
+taller, and both steps come from the track pitch. The west band and the
+vertical channel together grow by 0.036 um, which takes the core width past
+7,557 sites, so it rounds up by a whole site (20.3 um2 over the die's
+height). The horizontal channel grows by only 0.012 um, but that takes the
+core height 0.012 um past 1,376 rows, so it rounds up by a whole row of
+0.27 um (111.4 um2 over the die's width). The partition is not affected,
+since its own outline is laid out from the origin in whole sites and rows.
 
 The east band is set by the macro pairs it holds. Each pair faces a shared
 channel of 18.4 um, which leaves 14.4 um of rows between the 2 um macro
 halos, and the band adds the 1.08 um halo of the partitions:
-2 x 16.72 + 18.4 + 1.08 = 52.92 um. The 50 x 50 um monitor keep-out takes
-the north-east corner of the die, from x = 362.398 and y = 325.84. It holds
-a hard placement blockage and routing obstructions on M1 to M7, and no bump
-is placed over it. The M8 and M9 mesh passes over it.
+2 x 16.72 + 18.4 + 1.08 = 52.92 um. As built, the site rounding of the core
+width falls in the east band, which is 52.938 um wide (x 357.354 to
+410.292), with a macro channel of 18.418 um. The 50 x 50 um monitor keep-out
+takes the north-east corner of the die, from x = 362.452 and y = 326.11. It
+holds a hard placement blockage and routing obstructions on M1 to M7, and no
+bump is placed over it. The M8 and M9 mesh passes over it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Region of the east band
+   * - Region of the east band, as built
      - y range
      - Contents
    * - South region
@@ -469,16 +535,17 @@ is placed over it. The M8 and M9 mesh passes over it.
      - List store macros at the south edge (MY and R0), steering logic, the
        steering pins on the south edge
    * - Hard blockage
-     - 62.64 to 265.36
+     - 62.64 to 265.63
      - Wiring and grid only
    * - North region
-     - 265.36 to 325.84
-     - Feedback queue macros 2.16 um below the keep-out, feedback builder
-   * - Strip west of the keep-out, 5.08 um wide
-     - 325.84 to 373.68
+     - 265.63 to 326.11
+     - Feedback queue macros 2.21 um below the keep-out (their origin
+       rounded down to the track pitch), feedback builder
+   * - Strip west of the keep-out, 5.10 um wide
+     - 326.11 to 373.95
      - Hard blockage
 
-The west band's rows are 7.938 um wide once the partition halo is taken
+The west band's rows are 7.944 um wide once the partition halo is taken
 off. Every row, this short one too, ends in tap cells on both sides, and no
 point of a row is further than 25 um from a tap. The floorplan script keeps
 the west band open from its north end for as many rows as bring the top to
@@ -495,18 +562,21 @@ their 1.08 um halos, the channels, the keep-out and the hard blockages.
 .. list-table::
    :header-rows: 1
 
-   * - Item
+   * - Item, as built
      - Value
-   * - Top cells after the scan swap (12,664 cells, 3,721 scan flip-flops)
-     - 2,119 um2
+   * - Top cells after the scan swap (12,453 cells, 3,718 scan flip-flops)
+     - 2,110.4 um2
    * - Macros, 4 x 16.72 x 42 um
-     - 2,809 um2
-   * - Placeable area at 64%, 4,928 / 0.64
-     - 7,701 um2
-   * - East regions, 2 x 51.84 x 60.48
-     - 6,270 um2
-   * - West band, (7,701 - 6,270) / 7.938, rounded up to whole rows
-     - 180.36 um from its north end, 63.99% at the floorplan
+     - 2,809.0 um2
+   * - Placeable area at 64%, 4,919.4 / 0.64
+     - 7,686.6 um2
+   * - East regions, 2 x 51.858 x 60.48
+     - 6,272.7 um2
+   * - West band, (7,686.6 - 6,272.7) / 7.944, rounded up to whole rows
+     - 178.20 um (660 rows) from its north end, 63.99% at the floorplan
+
+The floorplan log gives the 4,919.4 um2 of cells and macros and the 178.20 um
+of west band, and the DEF blocks the band below y = 195.75.
 
 The clock and test unit is held in a region of 15.91 x 2.7 um, ten rows
 at the middle of the crossing of the channels. A placement region keeps

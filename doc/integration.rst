@@ -1,0 +1,706 @@
+Yaupon-PFR integration notes
+============================
+
+Yaupon-PFR is the path feedback reflector of an AI-fabric leaf switch, built
+in ASAP7 for a core clock of 1.35 GHz (741 ps) at SS (0.63 V, 100 C). The
+chip places it as one hard block, the top level ``pfr_top``, which holds four
+placements (``u_part0`` to ``u_part3``) of one hardened partition,
+``pfr_part``. The chip team sees the partition only inside ``pfr_top``, but
+its abstract and timing model decide what the top's own figures are worth, so
+both levels are described here.
+
+Dimensions are in micrometres. They were measured from the routed layouts
+(``build/pfr_top/final.def``, ``build/pfr_part/final.def``), from the
+partition's abstract (``build/pfr_part/pfr_part.lef``, committed as
+``views/pfr_part.lef``) and from the floorplan logs. Pin positions are pin
+centres. Figures from sign-off and from the project's own checks stand in the
+table of the section Sign-off figures, each with the run that gave it, so
+that a later run renews them in one place.
+
+Partition
+---------
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The partition is a ``CLASS BLOCK`` macro of 167.13 x 179.82 um (3,095 sites
+by 666 rows, 30,053.3 um2), and its core is its whole outline. Every signal
+pin lies on the north edge, on M5, as a shape 0.024 um wide and 0.084 um deep
+(y 179.736 to 179.82). The pins are grouped by the unit they serve, left to
+right as the data flows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - x of the pin centres
+   * - ``rec_valid``, ``rec_source``, ``rec_path``, ``rec_mark``, ``rec_stop``
+     - 121
+     - 62.12 to 76.52
+   * - ``cfg_*``
+     - 31
+     - 77.10 to 80.46
+   * - ``rst``
+     - 1
+     - 82.67
+   * - ``clk``
+     - 1
+     - 83.58, the middle of the edge
+   * - ``stat_sweep_done``, ``stat_overflow``
+     - 2
+     - 84.49 to 84.59
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 17
+     - 84.68 to 86.70
+   * - ``list_*``
+     - 112
+     - 88.62 to 120.30
+
+The 285 signal pins are 163 inputs and 122 outputs. No path runs from an
+input pin to an output pin, and the top registers its side of every pin next
+to the pins, so every boundary path has a register at each end.
+
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on M6 only, 42 straps of each, 0.288 um wide and
+running east to west across the whole outline. ``VSS`` straps start at
+y = 2.016 and ``VDD`` straps at y = 2.400, each on a 4.32 um pitch. Inside,
+M6 joins M5 straps (0.12 um, pairs on a 2.16 um pitch), which join the bank
+macros' M4 supply pins and the M1 and M2 rails.
+
+Obstructions
+~~~~~~~~~~~~
+
+The abstract obstructs M1 to M6 and the threshold-voltage implant layers over
+the whole outline, extended 0.023 um past the south and north edges. On M5 the
+obstruction is cut back between y = 179.436 and the edge, leaving a window
+above each pin group between x 62.01 and 120.41, through which the top reaches
+the pins from its channel. M7, M8 and M9 are free. Over a partition the top
+routes signals on M7 only, north to south, beside its own M7 straps.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The die is 412.452 x 376.11 um (155,127.3 um2), with the core inset by
+2.16 um on every side (408.132 x 371.79 um). The four partitions form a
+2 x 2 array. ``u_partN`` lies in column N mod 2 and row N div 2, and the north
+row is mirrored about the x axis (``FS`` in the DEF), so every partition's
+pin edge faces the horizontal channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin
+     - Orientation
+   * - ``u_part0``
+     - (11.184, 2.160)
+     - ``N``
+   * - ``u_part1``
+     - (190.224, 2.160)
+     - ``N``
+   * - ``u_part2``
+     - (11.184, 193.872)
+     - ``FS``
+   * - ``u_part3``
+     - (190.224, 193.872)
+     - ``FS``
+
+Partition origins are whole multiples of 0.048 um, the pitch of the M4 and
+M5 tracks, so that the partition pins fall on the top's tracks. The vertical
+channel is therefore 11.91 um wide (x 178.314 to 190.224) and the horizontal
+one 11.892 um (y 181.98 to 193.872). The vertical channel carries a soft
+placement blockage, so that placement leaves it to repeaters, and the
+horizontal channel holds the dispatch registers beside each partition's
+pins.
+
+The east band (x 357.354 to 410.292) holds the list store macros at its south
+end (y 2.16) and the feedback queue macros 2.21 um below the keep-out
+(y 281.904), each pair as ``MY`` and ``R0`` across an 18.42 um channel. The
+band between them (y 62.64 to 265.63) and a strip 5.1 um wide west of the
+keep-out (y 326.11 to 373.95) are hard placement blockages that carry only
+wiring and the grid. The west band is 9.024 um wide, open for its northern
+178.2 um (y 195.75 to 373.95) and blocked below.
+
+Monitor keep-out
+~~~~~~~~~~~~~~~~
+
+The process, voltage and thermal monitor cluster takes the north-east corner
+of the die, x 362.452 to 412.452 and y 326.11 to 376.11. The DEF gives it a
+hard placement blockage and routing obstructions on M1 to M7, and no bump
+lies over it. The square is left to the chip's monitor cluster on M1 to M7.
+The block's M8 and M9 mesh passes over it, so those layers are not free
+there.
+
+Pins by edge
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Layers
+     - Span of the pin centres
+   * - West
+     - ``rec_valid``, ``rec_data``, ``rec_credit``
+     - 528
+     - M4, M6
+     - y 195.76 to 373.93
+   * - East
+     - ``rl_valid``, ``rl_data``
+     - 65
+     - M4, M6
+     - y 2.19 to 62.61
+   * - East
+     - ``fb_valid``, ``fb_ready``, ``fb_data``
+     - 130
+     - M4, M6
+     - y 277.01 to 301.33
+   * - South
+     - ``steer_*``
+     - 51
+     - M5
+     - x 379.98 to 388.24
+   * - North
+     - ``scan_in[39:32]``, ``scan_out[39:32]``
+     - 16
+     - M5
+     - x 0.78 to 31.12
+   * - North
+     - ``axi_*``, with ``axi_aclk`` at 38.70 and ``axi_aresetn`` at 51.18
+     - 100
+     - M5
+     - x 31.21 to 51.18
+   * - North
+     - ``scan_in[31:0]``
+     - 32
+     - M5
+     - x 138.35 to 178.28
+   * - North
+     - ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``, ``clk``
+     - 5
+     - M5
+     - x 178.38 to 180.97, above the vertical channel
+   * - North
+     - ``scan_out[31:0]``
+     - 32
+     - M5
+     - x 190.28 to 230.22
+
+The supply pins of the top are its M9 straps, 68 of ``VDD`` and 67 of
+``VSS``, 2.0 um wide.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width
+     - Pitch of a pair
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5, M6
+     - VDD and VSS pairs, stopped at the partitions' 1.08 um halos
+     - 0.12, 0.288
+     - 4.32
+   * - M7
+     - pairs over the core outside the partitions and the keep-out
+     - 0.544
+     - 10.8
+   * - M7
+     - pairs over each partition and its halo, vertical
+     - 0.288
+     - 5.4
+   * - M8, M9
+     - pairs over the whole die, 1.0 um apart
+     - 2.0
+     - 6.0
+
+The top joins each partition's grid from M7. Its 0.288 um M7 pairs cross all
+84 M6 supply pins of the partition and are joined to them by M6 to M7 vias at
+every crossing, and to the M8 mesh above. No top strap below M7 enters a
+partition.
+
+Bumps lie on a 50 um grid centred on the die, 8 columns at
+x = 31.226 + 50i and 8 rows at y = 13.055 + 50j, ``VDD`` where i + j is even
+and ``VSS`` elsewhere. The one position over the keep-out (i = j = 7) is left
+empty, which leaves 31 ``VDD`` and 32 ``VSS`` bumps. The floorplan writes the
+centres to ``build/pfr_top/bumps.txt``. Sign-off takes each 16 um pad as its
+source, as points every 1.6 um along each of its own net's M9 straps under
+the pad (30 points a bump, 930 for ``VDD`` and 960 for ``VSS``), listed in
+``signoff/pfr_top.bumps.toml``. The partition's own sign-off takes its 126
+M6 pin shapes of each net as ideal sources.
+
+Static IR budget
+~~~~~~~~~~~~~~~~
+
+The specification allows 3% static drop per rail at 1.25 times the load,
+which is 2.4% at the workload's load. Because the drops of the two levels add,
+the budget is split as 1.8% for the top, from the bumps to the partition pins
+and the top's cells, and 0.6% for the partition, from its M6 pins to its
+cells. Each level's sign-off holds its share as its ``ir_drop_pct`` limit.
+Functional load is the sustained workload at 8 records a cycle with ranking
+running and every macro at 3 mW. Shift load is a random-fill shift, taken over
+one group's 2 ns slot. The measured drops and their sums stand in the table
+of the section Sign-off figures.
+
+The top's worst ``VDD`` drop sits at the odd list store macro in the
+south-east corner, and its worst ``VSS`` drop at a clock buffer in the west
+band (signoff-top-9). The north-east corner under the keep-out, which has no
+bump overhead, is not the worst point.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``core_clk``
+     - port ``clk``
+     - 741 ps
+     - functional
+   * - ``axi_clk``
+     - clock gate ``u_clock.u_axi_gate`` on the group 4 clock, opened on
+       alternate core cycles
+     - 1,482 ps, high for the first 370.5 ps
+     - functional
+   * - ``axi_aclk``
+     - output port, forwarded ``axi_clk``
+     - 1,482 ps
+     - functional
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 2,000 ps
+     - shift
+   * - ``shift_g0`` to ``shift_g4``
+     - pulse gate g on ``scan_clk``, one pulse in five
+     - 10,000 ps, high from 2g to 2g + 1 ns
+     - shift
+
+``clk`` enters on the north edge above the vertical channel and runs to the
+clock and test unit, which is held in a region of 15.91 x 2.7 um at the
+crossing of the channels (x 176.31 to 192.22, y 186.57 to 189.27). There
+five group multiplexers (an ``AO22`` cell with an inverter on its select)
+pass either the core clock or the group's shift pulses. Groups 0 to 3 drive
+the ``clk`` pins of ``u_part0`` to ``u_part3``, each about 95 um (Manhattan)
+from the centre of the unit's region, and group 4 drives the top's own
+tree. The partition's own tree lies behind its pin.
+
+The AXI clock is a pulse-swallowed copy of the core clock, so it shares the
+core tree and rises with a core edge. It is forwarded on ``axi_aclk`` for the
+AXI4-Lite master, and the AXI budgets of 590 ps count from that pin. The
+toggle flip-flop behind its gate is cleared only while both resets are
+asserted, so ``axi_aclk`` runs through either reset alone and is held at
+power-up until one of them rises. In shift the gate's test enable is the
+internal scan enable, and ``axi_aclk`` carries group 4's pulses.
+
+``scan_clk`` runs only in test. It clocks the stagger ring, its load enable
+and the sampled scan enable, and feeds the five pulse gates.
+
+The specification holds the core clock skew across the hierarchy to 120 ps.
+The top's tree was balanced against the four partition clock pins, and the
+skew over every register of the top and the partitions is measured by flat
+timing on the netlists of both levels. Clock arrivals and skews stand in the
+table of the section Sign-off figures.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Path into the block
+     - What it does alone
+   * - ``rst_n``
+     - core
+     - two synchronizer flip-flops and a register on the core clock in the
+       clock unit, a local stage in each top unit, a last stage beside each
+       partition's pins driving its ``rst``, and one more stage inside the
+       partition
+     - clears the core logic and every sender's credits, sweeps the 16 banks
+       of each partition with zero and both list macros with empty lists in
+       256 cycles, and loses the messages in the feedback queue. The AXI
+       domain keeps running, the registers keep their values and take
+       transfers, ``STATUS`` shows the sweep bits low until the sweep ends and
+       ``MSG_COUNT`` reads 0 until the first message
+   * - ``axi_aresetn``
+     - AXI
+     - two synchronizer flip-flops on the core clock in the clock unit, held
+       there and again in the register file until an AXI clock edge has seen
+       it
+     - returns every register to its default, holds ``axi_awready``,
+       ``axi_wready`` and ``axi_arready`` low and gives no response until two
+       ``axi_aclk`` edges after it rises. The core keeps counting with the
+       defaults in force, and ``axi_aclk`` keeps running
+   * - ``test_mode`` low
+     - test
+     - asynchronous clear of the stagger ring, its load enable and the
+       sampled scan enable
+     - returns the block to functional mode. Group 0 takes the first
+       ``scan_clk`` pulse after ``test_mode`` rises
+
+No port accepts a transfer while the logic behind it is in reset. After a
+core reset the lanes ignore ``rec_valid`` until their first credit,
+``steer_req_ready`` stays low and received lists are discarded until the
+sweep ends, and 8 credits a lane follow, one a cycle, from the first credit
+cycle. The cycle-exact behaviour is given in the Yaupon-PFR interface
+specification, sections Credits and Resets.
+
+At power-up both resets must be low together for at least 8 core cycles, with
+``clk`` running. The specification sets no order of release. The testbench
+releases ``axi_aresetn`` first and ``rst_n`` afterwards, which lets a
+configuration be written before the first record is counted. Both resets are
+asynchronous inputs, timed only to the first synchronizer stage with a bound
+of one core period.
+
+Test
+----
+
+Test mode and the stagger
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` is static. It is set before any clock runs and selects test
+while high. In functional use it must be tied low, and the functional
+constraints hold it at 0. With ``test_mode`` high, the stagger ring gives
+shift group g (``u_partg`` for g = 0 to 3 and the top's own logic for g = 4)
+one ``scan_clk`` pulse in five, 2 ns after group g - 1, so each group shifts
+at 100 MHz and the tester supply never sees all groups switch at once.
+
+.. list-table:: Shift frame of 10 ns, from the rising edge of group 0's pulse
+   :header-rows: 1
+
+   * - Time (ns)
+     - Event
+   * - 0 to 1
+     - group 0 pulse
+   * - 2 to 3, 4 to 5, 6 to 7
+     - group 1, 2 and 3 pulses
+   * - 4
+     - latest change of ``scan_en``
+   * - 8 to 9
+     - group 4 pulse
+   * - 9
+     - ``scan_en`` loaded into the sampled scan enable at the falling edge
+       of ``scan_clk``
+   * - 10
+     - group 0 takes the first pulse under the new value
+
+``scan_en`` is sampled once a frame, at the falling edge that ends group 4's
+pulse, so the internal scan enable changes while every group clock is low and
+every group takes the same number of pulses under each value. ``scan_en``
+must therefore be stable from 4 ns after group 0's rising edge until 9 ns.
+The internal scan enable (``test_mode`` and the sampled enable together)
+drives every scan flip-flop, the test enable of every clock gate and the
+select of each group multiplexer. ``scan_in`` and ``scan_out`` of chain k
+are budgeted at 4 ns against the clock of group k div 8.
+
+Chains
+~~~~~~
+
+Every chain stays inside one group, with eight chains a group, and chains in
+a group differ in length by one flip-flop at most. The kit's scan cell has
+only an inverted output, so every stage inverts. The lengths and stages below
+are those of ``scan_chains.txt`` in each level's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Chains and lengths
+     - Scan flip-flops
+     - ``scan_out`` against the bit shifted in
+   * - 0 to 3 (``u_partg``)
+     - ``scan_in[8g+7:8g]``, ``scan_out[8g+7:8g]``
+     - k = 0 to 3 of 1,278, k = 4 to 7 of 1,277
+     - 10,220 in each partition
+     - true for 1,278, inverted for 1,277
+   * - 4 (top)
+     - ``scan_in[39:32]``, ``scan_out[39:32]``
+     - ports 32 to 37 of 465, 38 and 39 of 464
+     - 3,718
+     - inverted for 465, true for 464
+
+The stagger ring (five flip-flops), its load enable, the sampled scan enable
+and the first stages of the two reset synchronizers are the top's only nine
+registers outside the chains. A full load of the longest chain takes 1,278
+frames.
+
+Capture
+~~~~~~~
+
+A shift, capture and shift sequence runs as follows. With ``clk`` stopped
+low, ``test_mode`` high and ``scan_en`` high, ``scan_clk`` runs and the groups
+shift. ``scan_en`` is then lowered, and ``scan_clk`` runs until the sampled
+enable has fallen at the end of a frame. The multiplexers then pass the core
+clock, and the tester gives the capture pulses on ``clk`` at speed with
+``scan_clk`` stopped low. It stops ``clk`` low again, raises ``scan_en`` and
+restarts ``scan_clk``. Shifting resumes, group 0 first, in the frame after
+the sampled enable has risen again. Capture runs
+on the core clock through the functional clock paths, so it is timed by the
+functional mode.
+
+Timing models
+-------------
+
+Partition Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``pfr_part.SS.lib``, ``pfr_part.TT.lib`` and ``pfr_part.FF.lib`` are
+extracted timing models of the routed partition. They are written by
+``flow/stage_abstract.tcl`` on the final database with its extracted
+parasitics and propagated clocks, one corner a session (SS together with the
+LEF, then TT, then FF), so that each view keeps its own clock-to-output. The
+session reads the partition's place-and-route constraints, which time the
+core clock at 741 ps with every port at 330 ps and ``scan_en`` at 220 ps, and
+carry the 5% derates and the macros' 10%. The constraints are copied without
+``set_driving_cell``, because a driving cell on the clock port would be
+counted into every arc of the view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Conditions
+     - Minimum period of ``clk``
+     - Latest insertion of a rising ``clk`` edge, at 0 to 320 ps of input slew
+   * - SS
+     - 0.63 V, 100 C
+     - 732.1 ps
+     - 213.6 to 233.4 ps
+   * - TT
+     - 0.70 V, 25 C
+     - 587.9 ps
+     - 169.5 to 182.4 ps
+   * - FF
+     - 0.77 V, 0 C
+     - 520.9 ps
+     - 147.4 to 156.5 ps
+
+Each view holds setup and hold arcs against the rising edge of ``clk`` on all
+162 inputs other than ``clk`` (``scan_en`` and ``scan_in`` included),
+clock-to-output arcs on all 122 outputs, the clock insertion, and the minimum
+pulse width and minimum period of ``clk``. It has no combinational arc, since
+no path runs from an input pin to an output pin, and no power data. The
+partition's internal paths appear only through the minimum period. At SS it is
+732.1 ps, the 741 ps period less the 8.9 ps of setup slack in the flow's final
+report of the partition. One view serves both modes. In shift the top times
+the same arcs against the group clock that reaches the partition's ``clk``.
+
+Sign-off at the top times each partition by these views as given, so its
+slack leaves out the paths inside the partitions. The project's flat timing
+of the netlists of both levels with their parasitics (``make flat-timing``)
+covers them, and the core clock skew across the hierarchy is measured there.
+
+Estimates
+~~~~~~~~~
+
+Every macro is the kit's ``fakeram_256x64``, whose only timing view is
+typical, with read data about 218 ps after the clock. The project derates it
+by 10% early and late in every timing run at every corner
+(``set_timing_derate`` on the macro's cells in both levels' common
+constraints), twice the 5% of the other cells, and counts its power at 3 mW
+under the workload. The following figures are therefore estimates.
+
+* Every path that touches a macro, which includes the partition's worst
+  functional setup path (bank 11's read data into its port register) and the
+  top's paths through the list store and the feedback queue.
+* All power and drop figures at both levels, through the macros' 3 mW.
+* Every top figure at a partition pin, which rests on the partition's
+  Liberty view. These include the top's worst functional setup path (into
+  ``u_part2``'s scan input) and its worst shift setup path (into
+  ``u_part0``'s ``scan_en``).
+* The top's power and drop, which take each partition at one stated figure:
+  132.53 mW under the workload (from the partition's sign-off run
+  signoff-part-3), 68.5 mW in shift slots 0 to 3 and its leakage of 2.21 mW
+  in slot 4.
+* The partition's shift drop over its slot, scaled from its frame.
+
+The table of the next section marks each figure that is an estimate.
+
+Sign-off figures
+----------------
+
+The figures below come from two whole sign-off runs that each passed, on
+different commits: signoff-part-6 (commit 52a3624, layout route-5) and
+signoff-top-9 (commit bb3d336, layout route-6), from the shift-slot runs on
+route-6, and from flat timing run flat-7 on route-6. They will be replaced by
+the figures of one clean run of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Value
+     - Run
+     - Basis
+   * - Partition die area
+     - 30,054 um2
+     - 30,053.3 um2
+     - signoff-part-6
+     - measured
+   * - Top die area
+     - 155,130 um2
+     - 155,127.3 um2
+     - signoff-top-9
+     - measured
+   * - Partition, functional setup at SS
+     - 0
+     - +16.5 ps, bank 11's read data into its port register
+     - signoff-part-6
+     - estimate (macro)
+   * - Partition, shift setup at SS
+     - 0
+     - +79.9 ps, ``scan_en`` into a bank queue's clock gate
+     - signoff-part-6
+     - measured
+   * - Partition, hold at FF, both modes
+     - 0
+     - +9.4 ps
+     - signoff-part-6
+     - measured
+   * - Partition, clock pin slew at TT
+     - 60 ps
+     - 35.6 ps
+     - signoff-part-6
+     - measured
+   * - Partition, mean clock arrival at SS, from ``clk``
+     -
+     - 209.3 ps
+     - signoff-part-6
+     - measured
+   * - Top, functional setup at SS
+     - 0
+     - +25.9 ps, ``scan_in[23]`` into ``u_part2/scan_in[7]``
+     - signoff-top-9
+     - estimate (abstract)
+   * - Top, shift setup at SS
+     - 0
+     - +73.1 ps, sampled scan enable into ``u_part0/scan_en``
+     - signoff-top-9
+     - estimate (abstract)
+   * - Top, hold at FF, both modes
+     - 0
+     - +8.5 ps
+     - signoff-top-9
+     - measured
+   * - Top, minimum period at each partition ``clk`` at SS
+     - 0
+     - +8.9 ps
+     - signoff-top-9
+     - estimate (abstract)
+   * - Top, mean clock arrival at SS, from ``clk``
+     -
+     - 402.5 ps (core), 404.6 ps (AXI)
+     - signoff-top-9
+     - measured
+   * - Top, clock pin slew at TT
+     - 60 ps
+     - 31.0 ps
+     - signoff-top-9
+     - measured
+   * - Flat timing, functional setup at SS and hold at FF
+     - 0
+     - +9.4 ps, +3.5 ps
+     - flat-7
+     - estimate (macro)
+   * - Core clock skew across the hierarchy, SS
+     - 120 ps
+     - 101.2 ps
+     - flat-7
+     - measured
+   * - Partition power under the workload, TT
+     -
+     - 132.1 mW
+     - signoff-part-6
+     - estimate (macro)
+   * - Top power under the workload, TT
+     -
+     - 571.8 mW, with the partitions
+     - signoff-top-9
+     - estimate (abstract, macro)
+   * - Partition drop, functional
+     - 0.6%
+     - 0.385% VDD (2.70 mV), 0.419% VSS (2.93 mV)
+     - signoff-part-6
+     - estimate (macro)
+   * - Top drop, functional
+     - 1.8%
+     - 1.677% VDD (11.74 mV), 1.240% VSS (8.68 mV)
+     - signoff-top-9
+     - estimate (abstract, macro)
+   * - Both levels, functional, sum of the above
+     - 2.4% (3% at 1.25 times)
+     - 2.063% VDD and 1.658% VSS, 2.58% and 2.07% at 1.25 times
+     - signoff-part-6, signoff-top-9
+     - estimate
+   * - Top drop, shift slots 0 to 3
+     - 1.8%
+     - 0.697% VDD, 0.626% VSS (274.68 mW)
+     - shift slots on route-6
+     - estimate (abstract)
+   * - Top drop, shift slot 4
+     - 1.8%
+     - 0.586% VDD, 0.435% VSS (28.18 mW)
+     - shift slots on route-6
+     - estimate (abstract, macro)
+   * - Partition drop, over a shift frame
+     - 0.6%
+     - 0.036% (15.48 mW)
+     - partition shift run before route-4
+     - estimate (macro)
+   * - Partition drop, over its shift slot
+     - 0.6%
+     - at most 0.18% (68.5 mW), scaled from the frame
+     - none, open in ``signoff/pending``
+     - estimate
+   * - Staggered shift simulation on the final netlists
+     - no mismatch
+     - 66,124 scan outputs over 3,881 shifts a group
+     - route-6
+     - measured
+
+Signed off and open
+~~~~~~~~~~~~~~~~~~~
+
+Both levels have passed a whole sign-off run: the partition in
+signoff-part-6 (SIGNOFF PASS, 28 checks passed) and the top in signoff-top-9
+(SIGNOFF PASS, 29 checks passed, among them the levels check on the
+partition's passing run). The project's own checks passed on route-6: the
+targets, the staggered shift simulation, the four-state reset check and the
+equivalence of both routed netlists with the RTL.
+
+One item stays open in ``signoff/pending``, under the key
+``shift_slot_pfr_part``. Sign-off's power check takes no window shorter than
+one cycle of a clock, and a partition has only its 10 ns group clock, so the
+partition's shift power and drop cannot be taken over its 2 ns slot. The
+frame gives 0.036%, and the slot is bounded at 0.18% against 0.6% by scaling
+the frame's dynamic power by five.
+
+The hand-off is not yet from one clean run. The two passing runs are on
+different commits, the partition's shift frame was measured on the partition
+as it was before the clock balancing of route-4, and the locked die-area
+goals and the committed partition views were added after both runs, so
+sign-off has not yet judged them. One run of ``make signoff`` from an empty
+build will renew every figure above. The mutant checks pass at both levels,
+but the four survivors in the partition's control logic and the three at the
+top stay open, since no port-level test was found for them.
