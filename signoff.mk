@@ -76,7 +76,7 @@ $(STEPS)/shift_slot_pfr_part.status: $(STEPS)/part-shift.status
 	$(call step,shift_slot_pfr_part,$(call signoff_run,pfr_part,-D load=shift_slot --only power$(comma)ir -j $(VARIANT_JOBS),pfr_part_shift_slot),$(SIGNOFF_OUT)/pfr_part_shift_slot)
 
 $(STEPS)/shift_slot_pfr_part_bound.status: $(STEPS)/part-shift.status
-	$(call step,shift_slot_pfr_part_bound,python3 scripts/shift_slot_pfr_part.py $(SIGNOFF_OUT)/pfr_part_shift/report.json signoff/pfr_part.limits.toml)
+	$(call step,shift_slot_pfr_part_bound,python3 scripts/shift_slot_pfr_part.py $(SIGNOFF_OUT)/pfr_part_shift signoff/pfr_part.limits.toml)
 
 $(STEPS)/top-shift-g0.status: $(STEPS)/flow-top.status
 $(foreach group,$(filter-out 0,$(TOP_SLOTS)),$(eval $(STEPS)/top-shift-g$(group).status: $(STEPS)/top-shift-g$(shell expr $(group) - 1).status))

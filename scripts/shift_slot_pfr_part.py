@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Partition's shift power and drop over its 2 ns slot, bounded from the run over the whole frame.
 
-usage: shift_slot_pfr_part.py FRAME_REPORT.json LIMITS.toml
+usage: shift_slot_pfr_part.py FRAME_RUN_FOLDER LIMITS.toml
 
 The partition's registers take their group clock's one pulse inside the slot, so all of the frame's
 dynamic energy falls in the slot. The slot's power is at most the frame's dynamic power times the
@@ -20,10 +20,24 @@ def figure(figures, name):
     return float(value)
 
 
+def bench_figures(path):
+    """The FIGURE lines that the bench printed in the power check's own run."""
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:1] == ["FIGURE"]:
+                if len(fields) != 3:
+                    sys.exit(f"FAIL shift_slot_pfr_part: unreadable line in {path}: {line.strip()}")
+                figures[f"bench_{fields[1]}"] = float(fields[2])
+    return figures
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
-    with open(sys.argv[1]) as handle:
+    run = sys.argv[1]
+    with open(f"{run}/report.json") as handle:
         report = json.load(handle)
     with open(sys.argv[2], "rb") as handle:
         limit = tomllib.load(handle)["limits"]["ir_drop_pct"]
@@ -34,7 +48,8 @@ def main():
         if status != "pass":
             sys.exit(f"FAIL shift_slot_pfr_part: the frame run's {check} check is {status}")
 
-    figures = report["figures"]
+    figures = dict(report["figures"])
+    figures.update(bench_figures(f"{run}/activity/run.log"))
     frame_ns = figure(figures, "workload_ns")
     slot_ns = figure(figures, "bench_shift_to_ns_g0") - figure(figures, "bench_shift_from_ns_g0")
     if slot_ns <= 0 or frame_ns < slot_ns:
