@@ -220,4 +220,4 @@ clean:
 include ci.mk
 include signoff.mk
 include scripts/pictures.mk
--include scripts/test_views.mk
+include scripts/test_views.mk

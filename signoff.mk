@@ -10,7 +10,7 @@ SIGNOFF_PARALLEL = 4
 SIGNOFF_ARGS ?=
 TOP_SLOTS = 0 1 2 3 4
 
-CHECK_STEPS = flow-results xprop-netlist shift-sim flat-timing targets floorplan-check bump-sources equivalence
+CHECK_STEPS = flow-results xprop-netlist shift-sim flat-timing shift-hold targets floorplan-check bump-sources equivalence
 SLOT_STEPS = $(foreach group,$(TOP_SLOTS),top-shift-g$(group))
 SIGNOFF_STEPS = flow-part views-part flow-top views-top signoff-part part-shift shift_slot_pfr_part \
   shift_slot_pfr_part_bound $(CHECK_STEPS) signoff-top $(SLOT_STEPS) pictures views
@@ -97,7 +97,10 @@ $(STEPS)/shift-sim.status: $(STEPS)/xprop-netlist.status
 $(STEPS)/flat-timing.status: $(STEPS)/shift-sim.status
 	$(call step,flat-timing,$(MAKE) --no-print-directory -j 4 flat-timing)
 
-$(STEPS)/targets.status: $(STEPS)/flat-timing.status
+$(STEPS)/shift-hold.status: $(STEPS)/flat-timing.status
+	$(call step,shift-hold,$(MAKE) --no-print-directory shift-hold)
+
+$(STEPS)/targets.status: $(STEPS)/shift-hold.status
 	$(call step,targets,python3 scripts/check_targets.py pfr_part pfr_top)
 
 $(STEPS)/floorplan-check.status: $(STEPS)/targets.status

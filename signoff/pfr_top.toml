@@ -152,3 +152,8 @@ scheme = "other"
 from = ["rst_n", "axi_aresetn"]
 modes = ["shift"]
 reason = "in shift the synchronizers take group 4's pulses like every other register, and the tester holds both resets inactive"
+
+# chain definitions that chip integration keeps, committed under views/ and renewed by make update-views
+[[rebuilt]]
+committed = "views/pfr_top.chains.txt"
+built = "build/views/pfr_top.chains.txt"
