@@ -5,6 +5,7 @@ SIGNOFF_OUT = $(BUILD)/signoff_clean
 STEPS = $(SIGNOFF_OUT)/steps
 SIGNOFF_JOBS = 8
 PART_SIGNOFF_JOBS = 6
+RELEASE_PART_JOBS = 4
 VARIANT_JOBS = 2
 SIGNOFF_PARALLEL = 4
 SIGNOFF_ARGS ?=
@@ -28,11 +29,16 @@ signoff: signoff-deps
 	-$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps
 	$(MAKE) --no-print-directory signoff-summary
 
-signoff-steps: $(addprefix $(STEPS)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
+# SIGNOFF_RELEASE=1 adds a run of each level under the release bars, whose verdicts are reported
+# but not judged, since the partition's open tool row fails its bars by design
+SIGNOFF_RELEASE ?=
+RELEASE_STEPS = $(if $(SIGNOFF_RELEASE),release-part release-top)
+
+signoff-steps: $(addprefix $(STEPS)/,$(addsuffix .status,$(SIGNOFF_STEPS) $(RELEASE_STEPS)))
 
 signoff-summary:
-	@python3 scripts/signoff_summary.py $(STEPS) signoff/pending $(SIGNOFF_STEPS) | tee $(SIGNOFF_OUT)/summary.txt; \
-	  exit $${PIPESTATUS[0]}
+	@python3 scripts/signoff_summary.py $(STEPS) signoff/pending $(SIGNOFF_STEPS) $(if $(RELEASE_STEPS),--reported $(RELEASE_STEPS)) \
+	  | tee $(SIGNOFF_OUT)/summary.txt; exit $${PIPESTATUS[0]}
 
 # A step always leaves its status, so that the steps after it run and the summary judges them all.
 # (name, command, sign-off folder whose report the summary reads)
@@ -67,6 +73,13 @@ $(STEPS)/signoff-part.status: $(STEPS)/views-part.status
 
 $(STEPS)/signoff-top.status: $(STEPS)/views-top.status $(STEPS)/signoff-part.status
 	$(call step,signoff-top,$(call signoff_run,pfr_top,-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),pfr_top),$(SIGNOFF_OUT)/pfr_top)
+
+# The partition's release run goes beside the top's whole run, with fewer cores, to save an hour.
+$(STEPS)/release-part.status: $(STEPS)/signoff-part.status
+	$(call step,release-part,$(call signoff_run,pfr_part,--release -j $(RELEASE_PART_JOBS),pfr_part_release),$(SIGNOFF_OUT)/pfr_part_release)
+
+$(STEPS)/release-top.status: $(STEPS)/signoff-top.status $(STEPS)/release-part.status
+	$(call step,release-top,$(call signoff_run,pfr_top,--release -j $(SIGNOFF_JOBS),pfr_top_release),$(SIGNOFF_OUT)/pfr_top_release)
 
 # shift power and drop: the partition's frame and slot, and each of the top's slots, one at a time
 $(STEPS)/part-shift.status: $(STEPS)/flow-part.status

@@ -3,7 +3,9 @@
 their main figures. A failed step passes only where signoff/pending has a row of its name, and a
 row of a step's name under which the step passed fails, so that the list stays true.
 
-usage: signoff_summary.py STEP_FOLDER PENDING STEP [STEP ...]
+usage: signoff_summary.py STEP_FOLDER PENDING STEP [STEP ...] [--reported STEP ...]
+
+Steps after --reported are printed with their verdicts and not judged.
 """
 import json
 import os
@@ -68,8 +70,17 @@ def main():
     if len(sys.argv) < 4:
         sys.exit(__doc__)
     folder, pending = sys.argv[1], pending_rows(sys.argv[2])
+    steps, reported = sys.argv[3:], []
+    if "--reported" in steps:
+        reported = steps[steps.index("--reported") + 1:]
+        steps = steps[:steps.index("--reported")]
     counts = {"PASS": 0, "OPEN": 0, "FAIL": 0}
-    for step in sys.argv[3:]:
+    for step in reported:
+        status, detail = read_status(folder, step)
+        print(f"{'INFO':4} {step:28} {status} {detail}")
+        for line in signoff_lines(folder, step):
+            print(f"     {'':28} {line}")
+    for step in steps:
         status, detail = read_status(folder, step)
         if status == "FAIL" and step in pending:
             status, detail = "OPEN", f"{detail}; pending: {pending[step][:100]}"
