@@ -38,7 +38,7 @@ signoff-steps: $(addprefix $(STEPS)/,$(addsuffix .status,$(SIGNOFF_STEPS) $(RELE
 
 signoff-summary:
 	@python3 scripts/signoff_summary.py $(STEPS) signoff/pending $(SIGNOFF_STEPS) $(if $(RELEASE_STEPS),--reported $(RELEASE_STEPS)) \
-	  | tee $(SIGNOFF_OUT)/summary.txt; exit $${PIPESTATUS[0]}
+	  > $(SIGNOFF_OUT)/summary.txt; result=$$?; cat $(SIGNOFF_OUT)/summary.txt; exit $$result
 
 # A step always leaves its status, so that the steps after it run and the summary judges them all.
 # (name, command, sign-off folder whose report the summary reads)
