@@ -160,14 +160,18 @@ views-top: $(TOP)/final.gds $(TOP)/final.v chains
 	cp $(TOP)/final.gds $(VIEWS)/pfr_top.gds
 	cp $(TOP)/final.v $(VIEWS)/pfr_top.v
 
-# Parasitics, constraints and drop maps come from the sign-off runs. The constraints are those that
+# Parasitics, constraints and drop maps come from the sign-off runs. Sign-off extracts with the
+# kit's one set of RC rules, so where its three corners' SPEF are equal one file is kept. The constraints are those that
 # sign-off read, in ns, one file a corner, since its port budgets refer to the register nearest the
 # mean clock arrival, which differs by corner.
 views: views-part views-top
 	for level in pfr_part pfr_top; do \
-	  for corner in $(SIGNOFF_CORNERS); do \
-	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(VIEWS)/$$level.$$corner.spef || exit 1; \
-	  done; \
+	  parasitics=$(SIGNOFF_OUT)/$$level/parasitics; \
+	  if cmp -s $$parasitics/SS.spef $$parasitics/TT.spef && cmp -s $$parasitics/SS.spef $$parasitics/FF.spef; then \
+	    cp $$parasitics/SS.spef $(VIEWS)/$$level.spef || exit 1; \
+	  else \
+	    for corner in $(SIGNOFF_CORNERS); do cp $$parasitics/$$corner.spef $(VIEWS)/$$level.$$corner.spef || exit 1; done; \
+	  fi; \
 	done
 	mkdir -p $(VIEWS)/sdc $(VIEWS)/ir
 	for level in pfr_part pfr_top; do \
