@@ -59,7 +59,8 @@
       "+test=ranking",
       "+test=scan",
       "+test=fractions",
-      "+test=shift_fill"
+      "+test=shift_fill",
+      "+test=reset_press"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,6 +25,8 @@ module pfr_tb;
   localparam int TAIL_FRAMES = 4;
   localparam real SLOT_LEAD_NS = 0.5;
   localparam int REFILL_UPDATES = 12;
+  localparam int PRESS_SOURCES = 16;
+  localparam int PROBE_BANK = 10;
 
   localparam bit [7:0] ADDRESS_CTRL = 8'h00;
   localparam bit [7:0] ADDRESS_WINDOW = 8'h04;
@@ -170,6 +172,8 @@ module pfr_tb;
   longint flood_start = 0;
   directed_t directed [$];
   directed_t refill_plan [$];
+  bit press_lanes = 0;
+  longint pressed_records = 0;
 
   // feedback
   int fb_mode = 1;
@@ -812,8 +816,18 @@ module pfr_tb;
 
     // a lane ignores rec_valid in reset and until its first credit, so these are never counted
     if (core_phase != CORE_RUNNING) begin
-      for (int lane = 0; lane < LANES; lane++)
-        rec_valid[lane] = random.chance(40);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (press_lanes) begin
+          leaf = (lane % PARTITIONS) * LOCAL_SOURCES + int'((now + lane) % PRESS_SOURCES);
+          rec_valid[lane] = 1'b1;
+          rec_data[64 * lane +: 9] = leaf[8:0];
+          rec_data[64 * lane + 9 +: 6] = 6'((now * 5 + lane * 8) % PATHS);
+          rec_data[64 * lane + 15] = random.chance(50);
+          pressed_records++;
+        end else begin
+          rec_valid[lane] = random.chance(40);
+        end
+      end
       return;
     end
 
@@ -2023,6 +2037,92 @@ module pfr_tb;
     expect_windows_through(cycle_number);
   endtask
 
+  // Updates of both words of one bank read as close to the ranker's pair as the port schedule allows:
+  // pairs of update reads ending three edges before the pair, the same word read back to back, and
+  // updates held over the pair into the edges after its writes. Those presented at X-10 or earlier
+  // count in this ranking, the rest in the next pass.
+  task automatic bank_probe(int window, int partition, int bank);
+    int offsets [10] = '{-15, -14, -11, -10, -9, -8, -6, -5, -3, -2};
+    int words [10] = '{0, 0, 1, 0, 0, 1, 1, 0, 0, 1};
+    directed_t item;
+    if (cycle_number > schedule.start(window) - GUARD_BEFORE - 24)
+      fail($sformatf("bench: bank probe of window %0d planned too late", window));
+    wait_until(schedule.start(window) - GUARD_BEFORE - 24);
+    traffic_mode = TRAFFIC_OFF;
+    item.leaf = partition * LOCAL_SOURCES + window % LOCAL_SOURCES;
+    $display("bank probe, window %0d leaf %0d: bank %0d read by updates from X-8 to X-3 and after the ranker's writes",
+             window, item.leaf, bank);
+    for (int index = 0; index < 10; index++) begin
+      item.cycle = schedule.start(window) + pair_offset(bank) + offsets[index];
+      item.lane = index % LANES;
+      item.path = bank + 32 * words[index] + NUM_BANKS * (index % (32 / NUM_BANKS));
+      item.mark = index % 3 != 1;
+      add_directed(item);
+    end
+    wait_until(schedule.start(window) + WINDOW_CYCLES + GUARD_AFTER);
+    traffic_mode = TRAFFIC_UNIFORM;
+  endtask
+
+  // A core reset in mid-traffic with a record on every lane in every cycle from the reset to the first
+  // credit, all for the sources that the first windows rank, so that one counted record would be
+  // listed. After the sweep a lookup waits at the port, and every lane sends in the first cycle that
+  // its credit allows.
+  task automatic run_reset_press();
+    int probe_windows [2];
+    longint pressed_before;
+    directed_t item;
+    probe_windows[0] = 40;
+    probe_windows[1] = 48;
+    press_lanes = 1;
+    power_up();
+    fb_mode = 2;
+    traffic_mode = TRAFFIC_UNIFORM;
+    lookup_mode = LOOKUP_RANDOM;
+    lookup_percent = 30;
+    list_mode = LIST_RANDOM;
+    list_percent = 20;
+    wait_until(schedule.start(20) + 7);
+
+    pressed_before = pressed_records;
+    lookup_percent = 100;
+    assert_core_reset();
+    wait_cycles(12);
+    release_core();
+    wait_running();
+    if (first_take != ready_cycle)
+      fail($sformatf("first lookup after the core reset taken at %0d, steer_req_ready rose at %0d", first_take, ready_cycle));
+    $display("reset_press: %0d records pressed from the core reset to the first credit", pressed_records - pressed_before);
+    if (pressed_records - pressed_before < LANES * (SWEEP_CYCLES + 12))
+      fail("bench: the lanes were not pressed through the whole reset and sweep");
+
+    // every lane in cycle C0+1, to the sources of the first windows
+    traffic_mode = TRAFFIC_OFF;
+    for (int lane = 0; lane < LANES; lane++) begin
+      item.cycle = first_credit + 1;
+      item.lane = lane;
+      item.leaf = (lane % PARTITIONS) * LOCAL_SOURCES + lane / PARTITIONS;
+      item.path = (lane * 9) % PATHS;
+      item.mark = lane % 2;
+      add_directed(item);
+    end
+    wait_cycles(2);
+    lookup_percent = 30;
+    traffic_mode = TRAFFIC_UNIFORM;
+    for (int index = 0; index < 2; index++) begin
+      excluded_leaf[index * LOCAL_SOURCES + probe_windows[index]] = 1;
+      bank_probe(probe_windows[index], index, PROBE_BANK % NUM_BANKS);
+    end
+
+    // the probed sources are ranked once more with the updates held over their first ranking
+    wait_until(schedule.start(probe_windows[1] + PASS_WINDOWS) + WINDOW_CYCLES + GUARD_AFTER);
+    check_all_registers();
+    drain(16);
+    wait_cycles(WINDOW_CYCLES * 4 + 64);
+    expect_windows_through(cycle_number);
+    if (next_window <= probe_windows[1] + PASS_WINDOWS)
+      fail($sformatf("the probed sources were not ranked a second time (%0d windows)", next_window));
+  endtask
+
   // Records go to a quarter of the sources only, so each of their paths collects enough counts for
   // fractions of every size, and most lists are full.
   task automatic run_fractions();
@@ -2352,6 +2452,10 @@ module pfr_tb;
       "ranking": begin
         cycle_limit = PASS_CYCLES + 40 * WINDOW_CYCLES + 2000;
         run_ranking();
+      end
+      "reset_press": begin
+        cycle_limit = 2 * PASS_CYCLES + 80 * WINDOW_CYCLES + 3000;
+        run_reset_press();
       end
       "fractions": begin
         cycle_limit = 2 * PASS_CYCLES + 20 * WINDOW_CYCLES + 2000;
