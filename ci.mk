@@ -34,7 +34,7 @@ ci:
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	$(call ci_step,part-size,signoff run signoff/pfr_part.toml --only size -j 2 --out $(CI_OUT)/part-size)
 	$(call ci_step,top-size,signoff run signoff/pfr_top.toml --only size -j 2 --out $(CI_OUT)/top-size)
-	$(call ci_step,part-function,while [ ! -s $(CI_OUT)/part-function.rc ]; do sleep 10; done; \
-	  cat $(CI_OUT)/part-function.run; exit $$(cat $(CI_OUT)/part-function.rc))
+	$(call ci_step,part-function,( while [ ! -s $(CI_OUT)/part-function.rc ]; do sleep 10; done; \
+	  cat $(CI_OUT)/part-function.run; exit $$(cat $(CI_OUT)/part-function.rc) ))
 	@echo "$$(wc -l < $(CI_OUT)/passed) passed, $$(wc -l < $(CI_OUT)/failed) failed"
 	@[ ! -s $(CI_OUT)/failed ]
