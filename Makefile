@@ -221,3 +221,4 @@ include ci.mk
 include signoff.mk
 include scripts/pictures.mk
 include scripts/test_views.mk
+include tests/formal/formal.mk
