@@ -258,7 +258,7 @@ of the section Sign-off figures.
 
 The top's worst ``VDD`` drop sits at the odd list store macro in the
 south-east corner, and its worst ``VSS`` drop at a clock buffer in the west
-band (signoff-top-9). The north-east corner under the keep-out, which has no
+band (signoff-clean-2). The north-east corner under the keep-out, which has no
 bump overhead, is not the worst point.
 
 Clocks
@@ -529,9 +529,9 @@ under the workload. The following figures are therefore estimates.
   ``u_part2``'s scan input) and its worst shift setup path (into
   ``u_part0``'s ``scan_en``).
 * The top's power and drop, which take each partition at one stated figure:
-  132.53 mW under the workload (from the partition's sign-off run
-  signoff-part-3), 68.5 mW in shift slots 0 to 3 and its leakage of 2.21 mW
-  in slot 4.
+  132.13 mW under the workload (the partition's own sign-off power), 68.5 mW
+  in shift slots 0 to 3 (above the slot bound of 68.1 mW) and its leakage of
+  2.21 mW in slot 4.
 * The partition's shift drop over its slot, scaled from its frame.
 
 The table of the next section marks each figure that is an estimate.
@@ -539,11 +539,9 @@ The table of the next section marks each figure that is an estimate.
 Sign-off figures
 ----------------
 
-The figures below come from two whole sign-off runs that each passed, on
-different commits: signoff-part-6 (commit 52a3624, layout route-5) and
-signoff-top-9 (commit bb3d336, layout route-6), from the shift-slot runs on
-route-6, and from flat timing run flat-7 on route-6. They will be replaced by
-the figures of one clean run of ``make signoff``.
+The figures below come from one clean run of ``make signoff`` from an empty
+build, signoff-clean-2 at commit c54b0c1: its whole sign-off runs of both
+levels, its power variants and its flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -556,151 +554,146 @@ the figures of one clean run of ``make signoff``.
    * - Partition die area
      - 30,054 um2
      - 30,053.3 um2
-     - signoff-part-6
+     - signoff-clean-2
      - measured
    * - Top die area
      - 155,130 um2
      - 155,127.3 um2
-     - signoff-top-9
+     - signoff-clean-2
      - measured
    * - Partition, functional setup at SS
      - 0
      - +16.5 ps, bank 11's read data into its port register
-     - signoff-part-6
+     - signoff-clean-2
      - estimate (macro)
    * - Partition, shift setup at SS
      - 0
      - +79.9 ps, ``scan_en`` into a bank queue's clock gate
-     - signoff-part-6
+     - signoff-clean-2
      - measured
    * - Partition, hold at FF, both modes
      - 0
      - +9.4 ps
-     - signoff-part-6
+     - signoff-clean-2
      - measured
    * - Partition, clock pin slew at TT
      - 60 ps
      - 35.6 ps
-     - signoff-part-6
+     - signoff-clean-2
      - measured
    * - Partition, mean clock arrival at SS, from ``clk``
      -
      - 209.3 ps
-     - signoff-part-6
+     - signoff-clean-2
      - measured
    * - Top, functional setup at SS
      - 0
      - +25.9 ps, ``scan_in[23]`` into ``u_part2/scan_in[7]``
-     - signoff-top-9
+     - signoff-clean-2
      - estimate (abstract)
    * - Top, shift setup at SS
      - 0
      - +73.1 ps, sampled scan enable into ``u_part0/scan_en``
-     - signoff-top-9
+     - signoff-clean-2
      - estimate (abstract)
    * - Top, hold at FF, both modes
      - 0
      - +8.5 ps
-     - signoff-top-9
+     - signoff-clean-2
      - measured
    * - Top, minimum period at each partition ``clk`` at SS
      - 0
      - +8.9 ps
-     - signoff-top-9
+     - signoff-clean-2
      - estimate (abstract)
    * - Top, mean clock arrival at SS, from ``clk``
      -
      - 402.5 ps (core), 404.6 ps (AXI)
-     - signoff-top-9
+     - signoff-clean-2
      - measured
    * - Top, clock pin slew at TT
      - 60 ps
      - 31.0 ps
-     - signoff-top-9
+     - signoff-clean-2
      - measured
    * - Flat timing, functional setup at SS and hold at FF
      - 0
      - +9.4 ps, +3.5 ps
-     - flat-7
+     - signoff-clean-2
      - estimate (macro)
    * - Core clock skew across the hierarchy, SS
      - 120 ps
      - 101.2 ps
-     - flat-7
+     - signoff-clean-2
      - measured
    * - Partition power under the workload, TT
      -
      - 132.1 mW
-     - signoff-part-6
+     - signoff-clean-2
      - estimate (macro)
    * - Top power under the workload, TT
      -
-     - 571.8 mW, with the partitions
-     - signoff-top-9
+     - 570.2 mW, with the partitions
+     - signoff-clean-2
      - estimate (abstract, macro)
    * - Partition drop, functional
      - 0.6%
      - 0.385% VDD (2.70 mV), 0.419% VSS (2.93 mV)
-     - signoff-part-6
+     - signoff-clean-2
      - estimate (macro)
    * - Top drop, functional
      - 1.8%
-     - 1.677% VDD (11.74 mV), 1.240% VSS (8.68 mV)
-     - signoff-top-9
+     - 1.677% VDD (11.74 mV), 1.238% VSS (8.66 mV)
+     - signoff-clean-2
      - estimate (abstract, macro)
    * - Both levels, functional, sum of the above
      - 2.4% (3% at 1.25 times)
-     - 2.063% VDD and 1.658% VSS, 2.58% and 2.07% at 1.25 times
-     - signoff-part-6, signoff-top-9
+     - 2.062% VDD and 1.656% VSS, 2.58% and 2.07% at 1.25 times
+     - signoff-clean-2
      - estimate
    * - Top drop, shift slots 0 to 3
      - 1.8%
      - 0.697% VDD, 0.626% VSS (274.68 mW)
-     - shift slots on route-6
+     - signoff-clean-2
      - estimate (abstract)
    * - Top drop, shift slot 4
      - 1.8%
      - 0.586% VDD, 0.435% VSS (28.18 mW)
-     - shift slots on route-6
+     - signoff-clean-2
      - estimate (abstract, macro)
    * - Partition drop, over a shift frame
      - 0.6%
-     - 0.036% (15.48 mW)
-     - partition shift run before route-4
+     - 0.035% (15.35 mW)
+     - signoff-clean-2
      - estimate (macro)
    * - Partition drop, over its shift slot
      - 0.6%
-     - at most 0.18% (68.5 mW), scaled from the frame
-     - none, open in ``signoff/pending``
+     - at most 0.174% (68.1 mW), bounded from the frame
+     - signoff-clean-2, open in ``signoff/pending``
      - estimate
    * - Staggered shift simulation on the final netlists
      - no mismatch
      - 66,124 scan outputs over 3,881 shifts a group
-     - route-6
+     - signoff-clean-2
      - measured
 
 Signed off and open
 ~~~~~~~~~~~~~~~~~~~
 
-Both levels have passed a whole sign-off run: the partition in
-signoff-part-6 (SIGNOFF PASS, 28 checks passed) and the top in signoff-top-9
-(SIGNOFF PASS, 29 checks passed, among them the levels check on the
-partition's passing run). The project's own checks passed on route-6: the
-targets, the staggered shift simulation, the four-state reset check and the
-equivalence of both routed netlists with the RTL.
+Both levels are signed off by the clean run signoff-clean-2: SIGNOFF PASS
+for the partition (29 checks passed, the record check writing its figures)
+and for the top (30 checks passed, among them the levels check on the
+partition's passing run on the same GDS). The project's own checks of the
+same run passed: the targets, the staggered shift simulation, the four-state
+reset check, flat timing, the shift-mode hold report and the equivalence of
+both final netlists with the RTL. The committed views (``views/``) are held
+by the rebuilt check in both runs.
 
 One item stays open in ``signoff/pending``, under the key
 ``shift_slot_pfr_part``. Sign-off's power check takes no window shorter than
 one cycle of a clock, and a partition has only its 10 ns group clock, so the
 partition's shift power and drop cannot be taken over its 2 ns slot. The
-frame gives 0.036%, and the slot is bounded at 0.18% against 0.6% by scaling
-the frame's dynamic power by five.
-
-The hand-off is not yet from one clean run. The two passing runs are on
-different commits, the partition's shift frame was measured on the partition
-as it was before the clock balancing of route-4, and the locked die-area
-goals and the committed partition views were added after both runs, so
-sign-off has not yet judged them. One run of ``make signoff`` from an empty
-build will renew every figure above. The mutant checks pass at both levels,
-but the four survivors in the partition's control logic and the three at the
-top stay open, since no port-level test was found for them.
+frame gives 0.035%, and ``scripts/shift_slot_pfr_part.py`` bounds the slot at
+0.174% against 0.6%, by scaling the frame's dynamic power and drop by five.
+The mutant survivors, four in the partition's control logic and three at the
+top, stay listed with their study in ``runs/mutant_survivors.rst``.

@@ -1,18 +1,12 @@
-Mutant survivors after signoff-part-6 and signoff-top-9
-=======================================================
+Mutant survivors
+================
 
-The mutants check leaves four control-logic survivors in the partition
-(90, 97, 98, 108) and three at the top (0, 2, 94). Each was studied for a
-port-level test. None was found, the bench is unchanged, and all seven stay
-survivors. A rerun of the check on the unchanged bench (``--only
-design,bench,coverage,mutants``) gave the same survivors and the same counts:
-30 of 30 and 16 of 20 in the partition, 28 of 30 and 19 of 20 at the top.
-
-Each of the check's own mutated netlists was run in lockstep beside the true
-design inside the bench, over all 11 runs, with every output compared on every
-clock edge, valid or not. The partition's four differ only in the first
-half-cycle, before the first reset, and the top's three not at all. With no
-mutant there was no difference, and a caught mutant gave 8 to 104.
+The mutants check leaves four survivors in the partition's control logic
+(90, 97, 98, 108) and three at the top (0, 2, 94). With the bench of commit
+c54b0c1, run signoff-clean-2 gives 30 of 30 and 16 of 20 in the partition,
+and 28 of 30 and 19 of 20 at the top, the same survivors as before that
+bench. Every count is above the specification's 85% and 70%. The survivors
+stay open, and each is listed here with its study.
 
 .. list-table::
    :header-rows: 1
@@ -20,39 +14,86 @@ mutant there was no difference, and a caught mutant gave 8 to 104.
    * - Survivor
      - Change
      - Why no port shows it
-     - Formal result
-   * - 90
-     - bank 10's macro write enable stuck at 1
-     - each read also writes stale data, but every read word is written back
-       two edges later, and the one read that could see the stale word is
-       forwarded
-     - no answer within 30 minutes
-   * - 97, 98
-     - a queue place loads while no beat waits, or while it is not valid
-     - only free places reload
-     - proved by induction on one counter bank, with the merge's invariants
-       proved separately
-   * - 108
-     - the ranker's capture enable always on
-     - idle captures hold total 0, which is never listed
-     - proved by induction with ``scan_en`` low; with it free, the induction
-       did not close
+     - Directed test
+     - Proof
    * - 0
      - partition 3 marked arrived in the first cycle after reset
-     - the partitions' first lists arrive together, before the builder
-       reaches partition 3
-     - not attempted
+     - the four partitions leave reset together and rank with a fixed
+       latency, so their first lists arrive in the same cycle, before the
+       builder reaches partition 3
+     - ``reset_press``, survives
+     - none
    * - 2
      - one queue place's clock gate on the inverted clock
      - the place loads half a cycle early with the same data, only while free
-     - not attempted
+     - none
+     - none
    * - 94
      - update issue allowed during the reset sweep
-     - no record reaches a partition during its sweep
-     - not attempted
+     - no record reaches a bank queue during the sweep, since the last record
+       leaving a lane reaches the partition in the cycle its reset is sampled
+     - ``reset_press``, survives
+     - none
+   * - 90
+     - bank 10's macro write enable stuck at 1
+     - each read also writes the word it reads, but every read word is
+       written back two edges later, and the one earlier read of the same
+       word is forwarded
+     - ``reset_press`` bank probe, survives
+     - not closed
+   * - 97, 98
+     - a queue place loads while no beat waits, or while it is not valid
+     - only free places reload
+     - none
+     - proved by induction on one counter bank, with the merge's invariants
+       proved as a lemma
+   * - 108
+     - the ranker's capture enable always on
+     - idle captures hold total 0, which is never listed
+     - none
+     - proved by induction with ``scan_en`` low, in three steps
 
-The lockstep harnesses and the proofs ran on copies outside the repository,
-in which each clock-gated register was modelled as a register with a load
-enable. They are not committed, so the formal results above cannot be rebuilt
-from the repository and do not count as proof in the check. The survivors
-stay open.
+The bench run ``reset_press`` holds a record on every lane in every cycle
+from a core reset to the first credit (2,216 records), all for the sources
+that the first windows rank, with a minimum total of 1, so that one counted
+record would be listed. A lookup waits through the reset and is taken in the
+first ready cycle, and every lane sends in the first cycle its credit allows.
+It then reads bank 10 with updates from three to fifteen edges before the
+ranker's read pair and from four edges after it, as close to the pair as the
+port schedule allows. The commit message of c54b0c1 says that no write-back
+falls between these reads, which overstates it: every read is still written
+back two edges later. The run passes on the RTL and fails with 183 errors
+when the model also counts the pressed records.
+
+The proofs are ``make formal`` (``tests/formal/``). A Yosys pass of the
+project's own loads the committed RTL, models each clock gate as a load
+enable on its registers, joins the reads of both copies' macros to one free
+input and checks that the macro pins stay equal, and applies the mutation to
+the second copy. The proofs start from all-zero registers, as the check's
+own do, and the bank proof leaves the rank and sweep inputs free. Each proof
+file has a control run on a bad input (place 3's load inverted, a broken
+merge invariant, a broken capture, stage and output claim) that must end in a
+counterexample, and a run that times out fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Claim
+     - Result (run formal-1, commit 6a45f54, 11 passed and 0 failed in 20 minutes)
+   * - ``bank:place3``, ``bank:place4``
+     - survivors 97 and 98 change no macro pin of the bank
+     - both proved (259 s and 129 s)
+   * - ``merge:lemma``
+     - the merge's invariants that the bank proofs assume
+     - proved (699 s)
+   * - ``ranker:capture``, ``ranker:stages``, ``ranker:outputs``
+     - survivor 108 changes no output with ``scan_en`` low
+     - all three proved (2, 16 and 46 s)
+   * - the five control runs
+     - each ends in a counterexample
+     - each ended in a counterexample, as it must
+
+An earlier study ran each mutated netlist in lockstep beside the design; its
+harness read the check's own netlists from a sign-off output folder and is
+not committed, so its results are not claimed here.

@@ -371,3 +371,69 @@ macros. A record of each row sits beside this table.
      - 0
      - see record
      - ``slow_recovery.rst``
+   * - lock-goals-1
+     - 50cfb92
+     - both
+     - ``--only lock,placement,goals`` (top with bench), route-6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30,053 and 155,127 die
+     - ``signoff_clean.rst``
+   * - signoff-clean-1
+     - ac63faa
+     - both
+     - ``make signoff`` from an empty build, both levels SIGNOFF PASS, 4 new steps failed
+     - +16.5 and +25.9
+     - 0
+     - +9.4 and +8.5 (FF)
+     - 0
+     - 0
+     - 8,889 partition cells
+     - ``signoff_clean.rst``
+   * - formal-1
+     - 6a45f54
+     - pfr_part
+     - ``make formal``, 11 passed, 0 failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutant_survivors.rst``
+   * - signoff-clean-2
+     - c54b0c1
+     - pfr_part
+     - ``make signoff``, whole sign-off, SIGNOFF PASS
+     - +16.5
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 8,889
+     - ``signoff_clean.rst``
+   * - signoff-clean-2
+     - c54b0c1
+     - pfr_top
+     - ``make signoff``, whole sign-off, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - see record
+     - ``signoff_clean.rst``
+   * - signoff-clean-2 release
+     - c54b0c1
+     - both
+     - ``--release`` at each level
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - n/a
+     - ``signoff_clean.rst``

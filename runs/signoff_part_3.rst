@@ -54,8 +54,8 @@ queue's place load (line 56, twice) and the ranker's capture gate enable.
 Static drop maps of the functional load, drawn by ``scripts/ir_map.py``
 from the run's pin voltages (1 um squares, blue no drop, red the worst,
 black no pin: the bank macros):
-``pictures/pfr_part_ir_func_VDD.png`` (worst 2.78 mV) and
-``pictures/pfr_part_ir_func_VSS.png`` (worst 3.01 mV).
+2.78 mV and 3.01 mV at worst. The maps under these names in ``pictures/``
+have since been redrawn from run signoff-clean-2.
 
 Shift power and drop over one group's slot of a random-fill shift run were
 not run on this layout; they stay open.

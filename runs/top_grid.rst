@@ -168,12 +168,15 @@ the frame's dynamic power plus leakage (68.5 mW) and its slot drop at most
 although only one pulses in each, so their drop is overstated. Half of the
 partition's 10,220 scan flops (50.5%) toggled in the measured frame.
 
-Drop maps, drawn by ``scripts/ir_map.py`` from the runs' pin voltages (2 um
-squares, blue no drop, red the worst of the map, black no pin of the top's
-own: the partitions and the macros): functional load on route-6
-(signoff-top-9), ``pictures/pfr_top_ir_func_VDD.png`` (worst 11.74 mV) and
-``pictures/pfr_top_ir_func_VSS.png`` (8.68 mV); shift slot 0 on route-6,
-``pictures/pfr_top_ir_shift_g0_VDD.png`` (4.88 mV) and
-``pictures/pfr_top_ir_shift_g0_VSS.png`` (4.38 mV); the partition's shift
-frame, ``pictures/pfr_part_ir_shift_VDD.png`` (0.23 mV) and
-``pictures/pfr_part_ir_shift_VSS.png`` (0.25 mV).
+Drop maps of the clean run signoff-clean-2, drawn by ``make ir-maps``
+(``scripts/ir_map.py``) from the runs' pin voltages, with a scale in mV, the
+outlines, the keep-out, the bumps and the worst point:
+``pictures/pfr_top_ir_func_VDD.png`` (worst 11.74 mV) and
+``pictures/pfr_top_ir_func_VSS.png`` (8.66 mV) under the workload; shift slot
+3, the slot of ``u_part3`` beside the keep-out,
+``pictures/pfr_top_ir_shift_g3_VDD.png`` (4.88 mV) and
+``pictures/pfr_top_ir_shift_g3_VSS.png`` (4.38 mV); the partition's shift
+frame, ``pictures/pfr_part_ir_shift_VDD.png`` (0.225 mV) and
+``pictures/pfr_part_ir_shift_VSS.png`` (0.244 mV). Slots 0 to 3 give one
+figure, since each counts all four partitions at the slot load, so the map of
+slot 3 serves for each of them.
