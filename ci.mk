@@ -1,6 +1,7 @@
 # continuous integration: the function checks of both levels with coverage and mutants, the unit
-# tests, the bench at 8 banks, the four-state reset check, synthesis and the size check; the layout
-# and every check on it are left to make signoff
+# tests, the bench at 8 banks, the four-state reset check, synthesis and the partition's size check;
+# the top's size check reads the partition's timing views, so it and the layout with every check on it
+# are left to make signoff
 
 CI_OUT = $(BUILD)/ci
 CI_JOBS = 7
@@ -33,7 +34,6 @@ ci:
 	$(call ci_step,xprop-rtl,$(MAKE) --no-print-directory xprop-rtl)
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	$(call ci_step,part-size,signoff run signoff/pfr_part.toml --only size -j 2 --out $(CI_OUT)/part-size)
-	$(call ci_step,top-size,signoff run signoff/pfr_top.toml --only size -j 2 --out $(CI_OUT)/top-size)
 	$(call ci_step,part-function,( while [ ! -s $(CI_OUT)/part-function.rc ]; do sleep 10; done; \
 	  cat $(CI_OUT)/part-function.run; exit $$(cat $(CI_OUT)/part-function.rc) ))
 	@echo "$$(wc -l < $(CI_OUT)/passed) passed, $$(wc -l < $(CI_OUT)/failed) failed"
