@@ -1,0 +1,196 @@
+Clean sign-off runs
+===================
+
+``make signoff`` builds both levels from an empty ``build/`` and runs every
+sign-off run and project check of the design (README, Building and testing).
+It was run twice on fresh clones of the repository, each with its own empty
+build folder. Before them, ``--only lock,placement,goals`` (with the bench at
+the top) on route-6 passed at both levels with the locked die-area goals
+(run lock-goals-1: 30,053.3 um2 against 30,054, 155,127.3 um2 against
+155,130).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Time
+     - Result
+   * - signoff-clean-1
+     - ac63faa
+     - ``make signoff``
+     - 2 h 2 min
+     - both levels SIGNOFF PASS; 19 steps passed, 4 failed, 1 open
+   * - signoff-clean-2
+     - c54b0c1
+     - ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1``
+     - 2 h 52 min, the release runs included
+     - both levels SIGNOFF PASS; 24 steps passed, 0 failed, 1 open
+
+signoff-clean-1 rebuilt both GDS files byte for byte as route-6 had them
+(partition ``4b15dbbb``, top ``f4db7bde``). Its four failures were steps of
+the new target, each fixed before signoff-clean-2: the chain view and the
+pictures had no make rule yet (``views-top``, ``pictures``, ``views``), and
+the slot bound looked for the bench's slot among the frame run's figures,
+which a run of the power and drop checks alone does not record; it now reads
+the bench's own lines in that run's log.
+
+signoff-clean-2 is the run of release 1.0. It records its figures in
+``runs/signoff.csv`` (``--record``), since the new bench run and the top's
+partition load of 132.13 mW move them, and adds the release runs of both
+levels.
+
+Summary of signoff-clean-2
+--------------------------
+
+From ``build/signoff_clean/summary.txt``::
+
+    PASS flow-part                    313 s
+    PASS views-part                   3 s
+    PASS flow-top                     642 s
+    PASS views-top                    10 s
+    PASS signoff-part                 2779 s
+    PASS part-shift                   1758 s
+    OPEN shift_slot_pfr_part          1000 s; pending: tool: sign-off's power check takes no window shorter than o
+    PASS shift_slot_pfr_part_bound    0 s
+    PASS flow-results                 0 s
+    PASS xprop-netlist                7 s
+    PASS shift-sim                    28 s
+    PASS flat-timing                  940 s
+    PASS shift-hold                   928 s
+    PASS targets                      1 s
+    PASS floorplan-check              6 s
+    PASS bump-sources                 4 s
+    PASS equivalence                  30 s
+    PASS signoff-top                  3116 s
+    PASS top-shift-g0                 724 s
+    PASS top-shift-g1                 718 s
+    PASS top-shift-g2                 631 s
+    PASS top-shift-g3                 739 s
+    PASS top-shift-g4                 743 s
+    PASS pictures                     43 s
+    PASS views                        6 s
+    signoff: 24 passed, 0 failed, 1 open in signoff/pending
+
+Verdict lines of the whole runs::
+
+    SIGNOFF PASS pfr_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS pfr_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Release runs::
+
+    INFO release-part  PASS 4224 s
+    SIGNOFF PASS pfr_part: 30 passed; not applicable: frozen, antenna, levels, faults
+    INFO release-top   PASS 2732 s
+    SIGNOFF PASS pfr_top: 31 passed; not applicable: frozen, antenna, faults
+
+The release bars read no row of the project's own key in ``signoff/pending``,
+so both release runs pass, the partition's too, although its slot drop is not
+signed off by the command. The project keeps the release open on the row
+``shift_slot_pfr_part``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Functional setup at SS
+     - +16.5 ps, bank 11's read data into ``port_wdata[46]``
+     - +25.9 ps, ``scan_in[23]`` into ``u_part2/scan_in[7]``
+   * - Worst functional setup from a functional port, at SS
+     - see above
+     - +33.8 ps, ``rec_data[138]`` into lane 2's input register
+   * - Worst functional setup from a register or macro, at SS
+     - see above
+     - +68.5 ps, the even list macro into ``u_list_store.s2_snap_q[31]``
+   * - Shift setup at SS
+     - +79.9 ps, ``scan_en`` into a bank queue's clock gate
+     - +73.1 ps, the sampled scan enable into ``u_part0/scan_en``
+   * - Functional setup at FF
+     - +198.2 ps
+     - +186.3 ps
+   * - Hold at FF, both modes
+     - +9.4 ps
+     - +8.5 ps, within group 4 in shift
+   * - Hold at SS
+     - +14.9 ps
+     - +34.8 ps
+   * - Power under the workload at TT
+     - 132.13 mW
+     - 570.15 mW, the partitions included
+   * - Static drop under the workload
+     - 0.385% VDD, 0.419% VSS (0.6%)
+     - 1.677% VDD, 1.238% VSS (1.8%)
+   * - Clock pin slew at TT
+     - 35.6 ps
+     - 31.0 ps
+   * - Cells
+     - 49,096 synthesized, 58,747 placed
+     - 12,453 synthesized, 19,370 placed, 208,662 over both levels
+   * - Die area
+     - 30,053.3 um2 (goal 30,054)
+     - 155,127.3 um2 (goal 155,130)
+   * - Coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - Mutants, all and control
+     - 30 of 30, 16 of 20
+     - 28 of 30, 19 of 20
+
+Shift power and drop (``--only power,ir``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Power
+     - Drop (limit)
+   * - ``pfr_part -D load=shift``, group 0's frame
+     - 15.35 mW
+     - 0.032% VDD, 0.035% VSS (0.6%)
+   * - ``pfr_part -D load=shift_slot``, group 0's slot
+     - refused: "the workload's window, 13245.5 to 13247.5 ns, holds no whole cycle"
+     - refused
+   * - slot bound from the frame (``scripts/shift_slot_pfr_part.py``)
+     - at most 68.1 mW
+     - at most 0.174% (0.6%)
+   * - ``pfr_top -D load=shift -D group=N``, N from 0 to 3
+     - 274.67 to 274.68 mW
+     - 0.697% VDD, 0.626% VSS (1.8%)
+   * - ``pfr_top -D load=shift -D group=4``
+     - 28.18 mW
+     - 0.586% VDD, 0.435% VSS (1.8%)
+
+The top's slots 0 to 3 count each partition at 68.5 mW, five times the
+dynamic power of an earlier frame run plus leakage, which lies above this
+run's bound of 68.1 mW. They count all four partitions at that load at once,
+although only one partition pulses in a slot, so the four slots give one
+figure that bounds each of them.
+
+The project's own checks all passed: the flow's router violations and slack
+(partition +8.9 ps setup at SS and +9.4 ps hold at FF, top +35.9 and +15.1
+ps), the four-state reset check on both final netlists, the staggered shift
+simulation (66,124 scan outputs over 3,881 shifts a group, no mismatch),
+flat timing (func +9.4 ps setup at SS and +3.5 ps hold at FF, shift +72.1
+and +9.4 ps), the shift-mode hold report (``shift_hold.rst``), the targets
+(SLVT 9.5% and 9.8%, hold buffers 3.4% and 4.2%, chain spread 1 flop, group
+skew 48.9 and 44.5 ps, core skew across the hierarchy 101.2 ps), the
+floorplan check, the bump sources and equivalence (1,779 and 1,166 points).
+
+Weaknesses
+----------
+
+These pass their checks and stay listed. Flat hold at FF has +3.5 ps, on
+``rec_data[67]`` into lane 1, against a port budget taken from the mean
+arrival over every register of the hierarchy. The top's functional setup
+margin lies on a scan port that the tester holds static in functional mode
+(``doc/constraints.rst``). The mutant survivors are in
+``mutant_survivors.rst``. The power and drop figures rest on the typical-only
+macro model at 3 mW an access (``doc/integration.rst``). Sign-off extracts
+one set of parasitics for its three corners, so the hand-off set holds one
+SPEF a level.

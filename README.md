@@ -9,44 +9,86 @@ list back as a 128-bit feedback message. It also stores the lists that
 remote leaves send and answers steering lookups against them. The top
 level `pfr_top` holds the lanes, dispatch, feedback builder, list store,
 steering, an AXI4-Lite register file and the clock and test unit with its
-staggered shift clocks.
+staggered shift clocks. The design has 208,662 cells over both levels and
+68 macros.
 
-![Routed top level with its M8 and M9 mesh (run route-4)](runs/pictures/pfr_top_final.png)
+![Top level: four partitions, the east macro band, the keep-out and the M8 and M9 mesh (run signoff-clean-2)](runs/pictures/pfr_top_small.png)
 
-Both levels are routed to GDS with no router violation, and both are
-signed off: the partition's whole sign-off run passes (SIGNOFF PASS, run
-signoff-part-6, layout route-5), and so does the top's (SIGNOFF PASS, run
-signoff-top-9, layout route-6, with +25.9 ps of functional setup at SS).
-Shift-mode power and drop were run for the partition and for each of the
-top's five group slots. Every target that the project measures itself
-passes. One item stays open in `signoff/pending`: the partition's
-shift-slot drop is scaled from its frame, since sign-off takes no window
-shorter than one group clock cycle (a tool row). `runs/` has the record of each run. The RTL is frozen at commit
-d107ac9; a later RTL change needs a reason from a report, a review or a
-failing test.
+## State
+
+Both levels are signed off by one clean run of `make signoff` from an empty
+build (run signoff-clean-2, commit c54b0c1): SIGNOFF PASS for the partition
+(29 checks passed, the record check writing its figures) and for the top
+(30 checks passed). Every project check of that run passes, and every power
+variant that sign-off takes passes its drop limit. Release
+1.0 is described in `doc/release_1.0.rst`.
+
+One item stays open, in `signoff/pending`: sign-off takes no power window
+shorter than one cycle of the partition's 10 ns group clock, so the
+partition's drop over its 2 ns shift slot is bounded from its frame by
+`scripts/shift_slot_pfr_part.py` (a tool row). Under the release bars
+(`--release`), which do not read a row of the project's own key, the
+partition passes (30 checks) and so does the top (31 checks), both in run
+signoff-clean-2 (`runs/signoff_clean.rst`). The project still counts the
+release open on its row. Mutant survivors remain (four in the partition's
+control logic, three at the top), with their study and the proofs of
+`make formal` in `runs/mutant_survivors.rst`. The RTL is frozen at
+commit d107ac9, and a later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets
 
-| Target | Specification | Measured | Run, commit |
+Figures are from run signoff-clean-2 (commit c54b0c1) unless a row names
+another run. Slack is at SS with 5% OCV and the specification's uncertainty.
+
+| Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, partition | 741 ps, setup and hold clean at SS and FF | setup +16.5 ps, hold +9.4 ps at FF (sign-off, both modes) | signoff-part-6, 52a3624 |
-| Core clock at SS, top | 741 ps | sign-off setup +25.9 ps at SS (`scan_in[23]` into `u_part2`), hold +8.5 ps at FF; flow's final report +35.9 ps and +15.1 ps; flat timing +9.4 ps setup at SS, +3.5 ps hold at FF | signoff-top-9, bb3d336; route-6, flat-7, 91c05b0 |
-| Throughput | 8 records a cycle | 8.000 | bench workload, 7728f18 |
-| List interval | 16 cycles at 16 banks | 16.000 (32.000 at 8 banks) | bench workload, 7728f18 |
-| Cells, partition | 70,000 planned, 140,000 ceiling | 49,096 synthesized | signoff-part-4, 00e30d2 |
-| Cells, top's own | 32,000 planned, 64,000 ceiling | 12,461 synthesized | route-1, 8f7833b |
-| Starting utilization | 63% partition, 64% top | 63.01%, 63.99% | place-1, 979b2ce |
-| Plain channels | at most 12 um | 11.91 and 11.89 um | route-1, 8f7833b |
-| SLVT share | at most 32% of cells | 9.5% partition, 9.8% top | route-5, acf2bd6; route-6, 91c05b0 |
-| Hold buffers | under 7% of cell area | 3.4% partition, 4.2% top | route-5, acf2bd6; route-6, 91c05b0 |
-| Core clock skew across the hierarchy | 120 ps | 101.2 ps over every register of the top and the partitions, flat timing at SS with the derates | flat-7, 91c05b0 |
-| Skew within a shift group | 60 ps | 48.9 ps partition (macro clock pins included), 44.5 ps top group 4, at SS with the derates and common-path pessimism removed (57.7 and 75.2 ps without removal) | route-5, acf2bd6; route-6, 91c05b0 |
-| Static IR drop, partition | 0.6% at the workload's load | 0.419% functional; 0.036% over a shift frame, at most 0.18% over the slot by scaling, since sign-off takes no window under one cycle of the 10 ns group clock (tool: row in `signoff/pending`) | signoff-part-5, 4d55335; top_grid.rst |
-| Static IR drop, top | 1.8% at the workload's load | 1.68% VDD, 1.24% VSS functional; at most 0.697% in a shift slot (all five run on route-6) | signoff-top-9, bb3d336; top_grid.rst |
-| Clock pin slew at TT | 60 ps (sign-off) | 35.6 ps partition, 31.0 ps top | signoff-part-5, 4d55335; signoff-top-9, bb3d336 |
-| Shift through every chain | passes on the final netlists | 66,124 outputs compared over 3,881 shifts a group, no mismatch | route-6, 91c05b0 |
-| Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | route-6, 91c05b0 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (29 checks at the top, 28 in the partition) | signoff-part-6, 52a3624; signoff-top-9, bb3d336 |
+| Core clock, partition | 741 ps, setup and hold clean at SS and FF | setup +16.5 ps func (bank 11's read data into its port register), +79.9 ps shift; hold +9.4 ps at FF | signoff-clean-2 |
+| Core clock, top | 741 ps | setup +25.9 ps func on `scan_in[23]` into `u_part2` (a scan port held static in func, see `doc/constraints.rst`); worst path from a functional port +33.8 ps (`rec_data[138]` into lane 2), worst from a register or macro +68.5 ps (list store); shift +73.1 ps; hold +8.5 ps at FF | signoff-clean-2 |
+| Flat timing across the hierarchy | clean | func setup +9.4 ps, hold +3.5 ps at FF (`rec_data[67]` into lane 1); shift setup +72.1 ps, hold +9.4 ps at FF | signoff-clean-2 |
+| Throughput | 8 records a cycle | 8.000 | signoff-clean-2 (bench) |
+| List interval | 16 cycles at 16 banks | 16.000 | signoff-clean-2 (bench) |
+| Cells, partition | 49,100 planned (`doc/plan.rst`) | 49,096 synthesized, 58,747 placed | signoff-clean-2 |
+| Cells, top's own | 12,500 planned | 12,453 synthesized, 19,370 placed | signoff-clean-2 |
+| Die area | 30,054 um2 partition, 155,130 um2 top (goals) | 30,053.3 and 155,127.3 um2 | signoff-clean-2 |
+| SLVT share | at most 32% of cells | 9.5% partition, 9.8% top | signoff-clean-2 (targets) |
+| Hold buffers | under 7% of cell area | 3.4% partition, 4.2% top | signoff-clean-2 (targets) |
+| Core clock skew across the hierarchy | 120 ps | 101.2 ps over every register of both levels, flat at SS | signoff-clean-2 (targets) |
+| Skew within a shift group | 60 ps | 48.9 ps partition, 44.5 ps top group 4, common-path pessimism removed (57.7 and 75.2 ps without) | signoff-clean-2 (targets) |
+| Static IR drop, partition | 0.6% | 0.419% functional; 0.035% over a shift frame; at most 0.174% over the 2 ns slot, bounded from the frame (tool row) | signoff-clean-2 |
+| Static IR drop, top | 1.8% | 1.677% VDD, 1.238% VSS functional; 0.697% VDD, 0.626% VSS in shift slots 0 to 3 and 0.586% in slot 4 | signoff-clean-2 |
+| Clock pin slew at TT | 60 ps | 35.6 ps partition, 31.0 ps top | signoff-clean-2 |
+| Shift through every chain | passes on the final netlists | 66,124 scan outputs over 3,881 shifts a group, no mismatch | signoff-clean-2 |
+| Shift-mode hold at FF, flat | clean | +9.4 ps within a group, +25.2 ps on the test wiring, +161.7 ps at the partition edges (`runs/shift_hold.rst`) | signoff-clean-2 |
+| Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | signoff-clean-2 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; mutants 30 of 30 and 16 of 20 partition, 28 of 30 and 19 of 20 top | signoff-clean-2 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | signoff-clean-2 |
+
+The top's shift slots 0 to 3 count all four partitions at the partition's
+slot load at once, although only one partition pulses in each slot, so the
+four slots give one figure, which bounds each of them from above.
+
+## Hand-off set
+
+`make views` (run by `make signoff`) writes the hand-off set into
+`build/views/` from the build that the sign-off verdicts judge. The views
+that chip integration keeps stable are also committed in `views/`, and the
+sign-off runs fail where the built ones drift from them (`[[rebuilt]]`).
+`doc/integration.rst` describes their use.
+
+| View | File in `build/views/` | Built by | Committed |
+| --- | --- | --- | --- |
+| GDS of each level | `pfr_part.gds`, `pfr_top.gds` | `make gds` | no |
+| Partition abstract | `pfr_part.lef` | `make views-part` | `views/pfr_part.lef` |
+| Partition timing models at SS, TT and FF | `pfr_part.SS.lib`, `pfr_part.TT.lib`, `pfr_part.FF.lib` | `make views-part` | `views/` |
+| Final netlists | `pfr_part.v`, `pfr_top.v` | `make final` | no |
+| Parasitics (one extraction serves the three corners) | `pfr_part.spef`, `pfr_top.spef` | `make views`, from the sign-off runs | no |
+| Constraints as signed off, by level, mode and corner, in ns | `sdc/LEVEL.MODE.CORNER.sdc` | `make views`, from the sign-off runs | no |
+| Scan chain definitions per group | `pfr_top.chains.txt` | `make chains` | `views/pfr_top.chains.txt` |
+| Drop maps of both modes at both levels, with their figures | `ir/*.png`, `ir/ir_maps.txt` | `make ir-maps` | `runs/pictures/` |
+
+`make update-views` renews the committed views after a reviewed layout
+change.
 
 ## Layout of the repository
 
@@ -54,31 +96,55 @@ failing test.
 | --- | --- |
 | `rtl/` | SystemVerilog RTL: `common/` (package, macro, clock gate, clock multiplexer and synchronizer wrappers), `part/`, `top/` |
 | `tb/` | Reference model, top-level testbench, the overwrite model of the macro |
-| `tests/` | Unit tests of the partition, the top's units and the macro model |
+| `tests/` | Unit tests of the partition, the top's units and the macro model, the shift and four-state benches |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | Floorplan, grid, scan, placement and clock scripts, per block |
-| `scripts/` | Floorplan check, layout pictures |
-| `signoff/` | Sign-off configurations and the locked limits |
-| `doc/` | Plan, interface specification, constraints, design review |
-| `runs/` | Run table and records |
-| `tools/` | Bindings to the synthesis, layout and simulation tools, with their versions |
+| `flow/` | Floorplan, grid, scan, placement, clock, routing and ECO scripts, per level |
+| `scripts/` | Project checks, chain definitions, shift hold report, pictures and drop maps, the sign-off summary |
+| `signoff/` | Sign-off configurations, power variants, pending list and the locked limits |
+| `views/` | Committed hand-off views |
+| `doc/` | Plan, interface specification, constraints, integration notes, design review, release notes |
+| `runs/` | Run table, run records and pictures |
+| `tools/` | Bindings to the synthesis, layout, simulation and equivalence tools, with their versions |
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and mutant checks, the unit tests, the bench
-at 8 banks, the four-state reset check, the flow at full size through
-routing and GDS at both levels with a judge of its router violations and
-slack, the targets check, early sign-off on each placed level, the
-floorplan check, the four-state check and the shift simulation on the
-routed netlists, flat timing and the equivalence check, and closes with a
-line of passed and failed steps. A miss passes only where `signoff/pending`
-lists it. `make final gds` builds both levels, `make place` stops at
-placement and `make synth` only synthesizes. The whole sign-off of a level
-is `signoff run signoff/pfr_part.toml` (then `pfr_top.toml`).
+The test command is `make ci`, which `.ci/run` calls. CI runs the sign-off
+command's lock, design, bench, coverage and mutant checks at both levels, the
+unit tests, the bench at 8 banks, the four-state reset check on the RTL, and
+synthesis with the partition's size check, and closes with a line of passed
+and failed steps. It builds no layout, and leaves the top's size check, which
+reads the partition's timing views, to `make signoff`. On an idle machine the
+function checks take about 10 and 13 minutes side by side.
 
-The project needs the machine's sign-off command `signoff` (it is the
-project's sign-off, and only SIGNOFF PASS counts as signed off), the ASAP7
-platform under `$FLOW_HOME`, and the tools that `tools/README.rst` lists.
-`build/` may be a link to a cache folder; every result is rebuilt from the
-committed files.
+`make signoff` is the sign-off of the design. From an empty `build/` it
+builds both levels to GDS with their ECO stages and the partition's views,
+then runs, four steps side by side:
+
+- the whole `signoff run` of `signoff/pfr_part.toml` and then of
+  `signoff/pfr_top.toml`, every check, DRC and LVS included;
+- every power variant with `--only power,ir`: the partition's shift frame
+  and its shift slot, and the top's five shift slots;
+- the partition's slot bound from its frame (`scripts/shift_slot_pfr_part.py`);
+- the project's own checks on the final netlists and layouts: the flow's
+  router violations and slack, the four-state reset check, the staggered
+  shift simulation through every chain of every group, flat timing in both
+  modes at SS and FF, the shift-mode hold report by crossing, the targets
+  check, the floorplan check, the bump sources check and equivalence with
+  the RTL;
+- the layout pictures, the drop maps and the hand-off views.
+
+It prints one summary (`build/signoff_clean/summary.txt`) and exits non-zero
+when a step fails that `signoff/pending` does not list. It takes about two
+hours, and `SIGNOFF_RELEASE=1` adds a run of each level under the release
+bars, reported and not judged. `make final gds` builds both levels, `make
+place` stops at placement and `make synth` only synthesizes.
+
+`make formal` runs the induction proofs of three mutant survivors with the
+open formal tools (about 20 minutes on one thread), and is not part of
+`make signoff`.
+
+The project needs the machine's sign-off command `signoff`, which signs the
+design off: only its SIGNOFF PASS counts. It also needs the ASAP7 platform
+under `$FLOW_HOME` and the synthesis, layout, simulation and equivalence tools
+that `tools/README.rst` lists with their versions. `build/` may be a link to a
+cache folder, and every result is rebuilt from the committed files.
