@@ -30,13 +30,24 @@ set_clock_groups -physically_exclusive -group [get_clocks {core_clk axi_clk axi_
 # group clock multiplexers
 foreach mux [get_cells -hierarchical *u_group_mux.u_mux] {
   set name [get_full_name $mux]
-  # the timer infers no gating check on an and-or cell, so the select must settle before the shift pulse rises
+  # not every timer infers a gating check on an and-or cell, so the select must settle before the shift pulse rises
   set_data_check -rise_from [get_pins $name/B1] -to [get_pins $name/B2] -setup 0
   # select held past the fall of the shift pulse
   set_data_check -fall_from [get_pins $name/B1] -to [get_pins $name/B2] -hold 0
   # a data check is timed on one edge, so setup moves to the next rising edge of the shift pulse
   set_multicycle_path 1 -setup -through [get_pins $name/B2]
 }
+
+# Group 4's pulse falls on the scan_clk fall that changes the select, and a select that rises
+# first gives group 4's clock a runt pulse. The data check pairs that change with the fall one
+# frame earlier, so its hold edge moves up by one frame for this multiplexer alone. A timer that
+# infers a gating check on the and-or cell would move that check too, so none is inferred here.
+set group_four_select [get_pins -hierarchical *g_group?4?.u_group_mux.u_mux/B2]
+if {[llength $group_four_select] != 1} {
+  error "expected one select pin on group 4's clock multiplexer, found [llength $group_four_select]"
+}
+set_multicycle_path -1 -hold -through $group_four_select
+set_disable_inferred_clock_gating $group_four_select
 
 source [file join [file dirname [info script]] pfr_top_common.sdc]
 

@@ -34,6 +34,15 @@ set hold [worst_slack -min]
 set setup_total [total_negative_slack -max]
 set hold_total [total_negative_slack -min]
 
+# group 4's select against its own pulse, which also clocks the top
+if {$mode eq "shift"} {
+  set select [get_pins -hierarchical *g_group?4?.u_group_mux.u_mux/B2]
+  if {[llength $select] != 1} {
+    error "expected one select pin on group 4's clock multiplexer, found [llength $select]"
+  }
+  set select_hold [get_property $select slack_min]
+}
+
 set out [open $report w]
 puts $out "flat $mode $corner setup_wns_ps [format %.1f $setup] setup_tns_ps [format %.1f $setup_total] hold_wns_ps [format %.1f $hold] hold_tns_ps [format %.1f $hold_total]"
 close $out
@@ -46,4 +55,12 @@ foreach clock [all_clocks] {
   report_clock_latency -clock $clock >> $report
 }
 report_check_types -violators >> $report
-puts "flat $mode $corner setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+
+if {$mode eq "shift"} {
+  set out [open $report a]
+  puts $out "\ngroup 4 select hold_ps [format %.1f $select_hold]"
+  close $out
+  report_checks -to $select -path_delay min -format full_clock_expanded >> $report
+  report_checks -to $select -path_delay max -format full_clock_expanded >> $report
+  puts "flat $mode $corner group 4 select hold [format %.1f $select_hold] ps"
+}
