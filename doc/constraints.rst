@@ -320,11 +320,19 @@ them.
    * - data checks and multicycle paths at each group multiplexer's select
        (``B2`` against ``B1`` of its and-or cell)
      - top ``shift`` and flow
-     - the timer infers no gating check on an and-or cell. The select must
-       settle before the next rising edge of the shift pulse and hold past
-       the fall of the pulse in which it changes. A data check is timed on
-       one edge, so setup is moved on by one cycle and hold back to that
-       edge
+     - sign-off's timer infers no gating check on an and-or cell. The
+       select must settle before the next rising edge of the shift pulse
+       and hold past the fall of the pulse in which it changes. A data
+       check is timed on one edge, so setup is moved on by one cycle and
+       hold back to that edge
+   * - hold multicycle of -1 on group 4's multiplexer select, and no
+       inferred gating check on that pin
+     - top ``shift`` and flow
+     - group 4's pulse falls at 9 ns on the same ``scan_clk`` edge that
+       changes the select, and the data check alone would pair that change
+       with the fall one frame earlier. The router's timer infers a gating
+       check on the and-or cell, which the multicycle would move one frame
+       too far, so only the data check is timed there
    * - multicycle 5 (setup, start) and 4 (hold) from ``scan_en``
      - top ``shift`` and flow
      - the sampled enable loads once in five ``scan_clk`` cycles

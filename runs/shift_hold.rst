@@ -175,18 +175,75 @@ How the stagger enters the checks
    * - ``scan_en`` port to the sampled enable
      - 10 to 9
      - -1 ns
-   * - Multiplexer select (data check)
-     - ``shift_load`` at 19 to the group's fall
-     - -18 to -10 ns
+   * - Multiplexer select of groups 0 to 3 (data check)
+     - ``shift_load`` at 19 to the group's fall at 2g + 1
+     - -18 to -12 ns
+   * - Multiplexer select of group 4 (data check)
+     - ``shift_load`` at 19 to group 4's fall at 19
+     - 0
+
+Group 4's clock select
+----------------------
+
+Group 4's pulse falls on the ``scan_clk`` fall at 9 ns that also changes the
+sampled scan enable, which is the select of every group clock multiplexer.
+A select that rises before group 4's pulse has fallen gives group 4's clock
+a runt pulse, and that clock is also the top's core clock. The data check at
+each multiplexer's select is zero-cycle, so the timer paired the select's
+change with the pulse fall one frame earlier, and release 1.0 gave only an
+estimate for group 4 (+230.1 ps, the timer's slack less one frame).
+
+``constraints/pfr_top_shift.sdc`` and the flow's SDC now give group 4's
+multiplexer a hold multicycle of -1 on its select, so that the launch at 9 ns
+is held against the fall at 9 ns. Groups 0 to 3 keep their pairing, since
+their pulses fall 2 to 8 ns before the select changes. The router's timer
+infers a clock-gating check on the and-or cell, which sign-off's timer does
+not, and already paired that check at 9 ns. The multicycle would have moved
+that check one frame too far (-9,755 ps in the first trial of the flow), so
+the inferred check is disabled on that pin and both timers now time the
+data check alone. The top's layout rebuilt from the new constraints is
+byte-identical to release 1.0 (``f4db7bde``).
+
+The pair's slack, run select-hold-1 (commit 0e62a36, both final netlists,
+the flow's parasitics, 5% OCV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing, shift mode
+     - Hold at FF
+     - Hold at SS
+   * - The top alone with the partition's timing views (scratch session on sign-off's inputs)
+     - +230.1 ps
+     - +413.8 ps
+   * - Flat, ``make flat-timing``
+     - +230.1 ps
+     - +413.8 ps
+
+The path at FF, from the flat report::
+
+    19000.0 19000.0   clock shift_load (rise edge)
+    ...
+       1.3 19318.5 ^ u_clock.g_group[4].u_group_mux.u_mux/B2 (AO22x2_ASAP7_75t_SL)
+    19000.0 19000.0   clock shift_g4 (fall edge)
+    ...
+       8.6 19091.0 v u_clock.g_group[4].u_pulse_gate.u_icg/GCLK (ICGx1_ASAP7_75t_SL)
+    ...
+            230.1   slack (MET)
+
+With the release 1.0 constraints the same session pairs the fall at 9,000 ps
+and reads +10,230.1 ps. In a scratch run with a hold requirement of 1 ns on
+the pair (``set_data_check -fall_from`` B1 ``-to`` B2 ``-hold 1000``) it
+reads -769.9 ps (VIOLATED), so the check fails where it should. The
+constraint stops with an error where its pattern finds no select pin, which
+was seen with the group number changed to 5.
 
 Not checked
 -----------
 
-For the data check of group 4's multiplexer select, the timer pairs the
-select's change at 9 ns with the fall of the pulse one frame earlier. Group
-4's pulse falls at 9 ns too, and that pair is never checked by the timer.
-Shifting the timer's slack by one frame gives +230.1 ps, an estimate and no
-check. The flat report was run at FF alone, each level's own shift hold at
-SS comes from its sign-off run (+34.8 ps at the top, +14.9 ps in the
-partition), and the report counts as hold buffers only the cells named
-``holdN``, not the repair's other buffers on the same paths.
+The flat report was run at FF alone, each level's own shift hold at SS comes
+from its sign-off run (+34.8 ps at the top, +14.9 ps in the partition), and
+the report counts as hold buffers only the cells named ``holdN``, not the
+repair's other buffers on the same paths. Sign-off's hold report lists only
+the worst paths, so group 4's select pair is read from the sessions above
+and not from that report.

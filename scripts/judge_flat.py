@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Judges the flat timing reports: a session without its summary line fails unless
 signoff/pending lists flat_timing_MODE_CORNER_run, and a negative slack unless it lists
-flat_timing_MODE_CORNER_setup or _hold."""
+flat_timing_MODE_CORNER_setup, _hold or, in shift mode, _select_hold (group 4's clock select
+against its own pulse fall)."""
 import sys
 
 
@@ -35,7 +36,19 @@ def main():
             continue
         mode, corner = first[1], first[2]
         values = dict(zip(first[3::2], (float(value) for value in first[4::2])))
-        for check, key in (("setup", "setup_wns_ps"), ("hold", "hold_wns_ps")):
+        if mode == "shift":
+            with open(report) as handle:
+                select = [line.split() for line in handle if line.startswith("group 4 select hold_ps ")]
+            if len(select) != 1 or len(select[0]) != 5:
+                name = f"flat_timing_{mode}_{corner}_select_run"
+                verdict = "OPEN" if name in pending else "FAIL"
+                failed += verdict == "FAIL"
+                print(f"{verdict} {name}: the report has no line for group 4's select")
+            else:
+                values["select_hold_ps"] = float(select[0][4])
+        for check, key in (("setup", "setup_wns_ps"), ("hold", "hold_wns_ps"), ("select_hold", "select_hold_ps")):
+            if key not in values:
+                continue
             slack = values[key]
             name = f"flat_timing_{mode}_{corner}_{check}"
             if slack >= 0:
