@@ -39,7 +39,11 @@ fF).
      - placement, clock tree and routing
    * - ``pfr_part_common.sdc``
      - partition
-     - port drivers, loads and derates, read by the three files above
+     - port drivers, loads and derates, read by the files above
+   * - ``pfr_part_shift_slot.sdc``
+     - partition
+     - power mode ``shift_slot`` of the partition's shift-slot power run
+       only, timed by no check
 
 Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. Cells
 and nets carry a 5% derate, early and late, and the ``fakeram`` macros,
@@ -106,6 +110,11 @@ Clocks
      - port ``clk``
      - period 10000, high 0 to 1000
      - shift
+   * - ``shift_clk``
+     - partition
+     - port ``clk``
+     - period 2000, high 0 to 1000
+     - shift_slot (power only)
 
 The AXI clock is a pulse-swallowed copy of the core clock, so it is high for
 half a core period in every other core cycle, and it is defined by edges
@@ -143,6 +152,17 @@ Modes
    * - flow
      - none
      - both sets of clocks, kept apart as physically exclusive groups
+
+The partition has a third mode, ``shift_slot``, which exists only in its
+shift-slot power variant (``-D load=shift_slot``) and is a power model of
+the 2 ns slot. Its clock ``shift_clk`` has a period of 2000 ps, high 0 to
+1000, and its workload is the random-fill shift with the partition's group
+clock pulsing at that period, so that the energy of one shift pulse falls in
+each 2 ns cycle. Sign-off's power check takes its window in whole cycles of
+the mode's clock, and with the real 10 ns period no window holds the slot
+alone. No timing check reads this mode. The shift mode keeps the 10 ns
+period, because each group clock takes one pulse in every 10 ns frame, and
+its hold and setup checks depend on that frame.
 
 ``scan_clk`` is held at 0 in ``func`` because the tester stops it there.
 The stagger ring, its ``test_mode`` synchronizer and the sampled scan enable

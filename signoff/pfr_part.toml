@@ -1,7 +1,8 @@
 include = ["signoff/pfr_part.limits.toml", "signoff/power/pfr_part_$load.toml"]
 design = "designs/pfr_part.json"
 
-# power and drop under the functional workload, or over a shift slot (-D load=shift)
+# power and drop under the functional workload, over a shift frame (-D load=shift) or over the
+# shift slot (-D load=shift_slot)
 [vars]
 load = "func"
 

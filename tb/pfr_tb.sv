@@ -24,6 +24,8 @@ module pfr_tb;
   localparam int FILL_FRAMES = 1300;
   localparam int TAIL_FRAMES = 4;
   localparam real SLOT_LEAD_NS = 0.5;
+  localparam real SHORT_LEAD_NS = 0.05;
+  localparam real SHORT_PULSE_NS = 0.1;
   localparam int REFILL_UPDATES = 12;
   localparam int PRESS_SOURCES = 16;
   localparam int PROBE_BANK = 10;
@@ -249,6 +251,7 @@ module pfr_tb;
   bit sampled_enable = 0;
 
   // shift fill
+  bit shift_slot = 0;
   bit fill_observe = 0;
   real frame_start_ns = 0.0;
   int fill_frames = 0;
@@ -2277,30 +2280,54 @@ module pfr_tb;
     expect_windows_through(cycle_number);
   endtask
 
-  // The slot of a group opens half a nanosecond before the group's rising edge, so that
-  // neither edge of its pulse lies on a slot boundary.
+  // Shift frame: group 0 pulses after a lead, then groups 1 to 4 at equal gaps, the last ending
+  // with the frame. With +shift_slot the frame is group 0's 2 ns period, and groups 1 to 4 take
+  // short pulses in its low phase, so the stagger ring still advances once a pulse.
+  function automatic real pulse_ns(int group);
+    return shift_slot && group > 0 ? SHORT_PULSE_NS : 1.0;
+  endfunction
+
+  function automatic real gap_ns();
+    return shift_slot ? SHORT_PULSE_NS : 1.0;
+  endfunction
+
+  function automatic real frame_lead_ns();
+    return shift_slot ? 2.0 * SHORT_PULSE_NS : 1.0;
+  endfunction
+
+  function automatic real pulse_at_ns(int group);
+    if (group == 0)
+      return frame_lead_ns();
+    return frame_lead_ns() + pulse_ns(0) + group * gap_ns() + (group - 1) * pulse_ns(group);
+  endfunction
+
+  // The slot of a group opens a little before its rising edge and closes as long after its
+  // falling edge, so that neither edge of its pulse lies on a slot boundary.
+  function automatic real slot_lead_ns();
+    return shift_slot ? SHORT_LEAD_NS : SLOT_LEAD_NS;
+  endfunction
+
   function automatic real slot_from_ns(real frame_ns, int group);
-    return frame_ns + 2.0 * group + 1.0 - SLOT_LEAD_NS;
+    return frame_ns + pulse_at_ns(group) - slot_lead_ns();
   endfunction
 
   function automatic bit in_slot(int group, real now_ns);
     real from_ns;
     from_ns = slot_from_ns(frame_start_ns, group);
-    return now_ns >= from_ns && now_ns < from_ns + 2.0;
+    return now_ns >= from_ns && now_ns < from_ns + pulse_ns(group) + 2.0 * slot_lead_ns();
   endfunction
 
-  // shift fill: one 10 ns frame, group g pulsing 2g + 1 ns after the frame starts
   task automatic fill_frame();
     frame_start_ns = $realtime / 1ns;
     fill_frames++;
-    #(1ns);
+    #(frame_lead_ns() * 1ns);
     for (int group = 0; group < GROUPS; group++) begin
       scan_clk = 1'b1;
-      #(1ns);
+      #(pulse_ns(group) * 1ns);
       scan_clk = 1'b0;
       scan_in[8*group +: 8] = 8'(random.word32());
       if (group < GROUPS - 1)
-        #(1ns);
+        #(gap_ns() * 1ns);
     end
   endtask
 
@@ -2329,6 +2356,7 @@ module pfr_tb;
   task automatic run_shift_fill();
     real measured_ns;
     int frames_before;
+    shift_slot = $test$plusargs("shift_slot");
     power_up();
     wait_cycles(16);
 
@@ -2370,11 +2398,17 @@ module pfr_tb;
                      group_four_seen, fill_frames));
     $display("FIGURE shift_frames %0d", frames_before);
 
-    // each group's slot, and the whole frame that the slot opens
-    for (int group = 0; group < GROUPS; group++) begin
-      $display("FIGURE shift_from_ns_g%0d %.3f", group, slot_from_ns(measured_ns, group));
-      $display("FIGURE shift_to_ns_g%0d %.3f", group, slot_from_ns(measured_ns, group) + 2.0);
-      $display("FIGURE shift_frame_to_ns_g%0d %.3f", group, slot_from_ns(measured_ns, group) + 10.0);
+    // one whole period of group 0, holding every pulse of the measured frame
+    if (shift_slot) begin
+      $display("FIGURE shift_slot_from_ns %.3f", slot_from_ns(measured_ns, 0));
+      $display("FIGURE shift_slot_to_ns %.3f", slot_from_ns(measured_ns, 0) + 2.0);
+    end else begin
+      // each group's slot, and the whole frame that the slot opens
+      for (int group = 0; group < GROUPS; group++) begin
+        $display("FIGURE shift_from_ns_g%0d %.3f", group, slot_from_ns(measured_ns, group));
+        $display("FIGURE shift_to_ns_g%0d %.3f", group, slot_from_ns(measured_ns, group) + 2.0);
+        $display("FIGURE shift_frame_to_ns_g%0d %.3f", group, slot_from_ns(measured_ns, group) + 10.0);
+      end
     end
 
     #(2ns);

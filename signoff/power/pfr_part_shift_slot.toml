@@ -1,13 +1,15 @@
 name = "pfr_part-shift-slot"
 
-# Random-fill shift of u_part0, which is group 0, over group 0's 2 ns slot alone. This is the
-# window that the specification asks for. The power check has refused it so far (it takes no
-# window shorter than one cycle of the partition's 10 ns group clock); the variant is kept so that
-# each new version of the check can be tried on it (-D load=shift_slot).
+# random-fill shift of u_part0 (group 0) with its group clock pulsing every 2 ns, so that one
+# frame's energy falls in one period of the mode's clock
+[[mode]]
+name = "shift_slot"
+sdc = ["constraints/pfr_part_shift_slot.sdc"]
+
 [power]
-mode = "shift"
-workload = "test=shift_fill"
-from_ns = "shift_from_ns_g0"
-to_ns = "shift_to_ns_g0"
-# Each bank is counted with one access in the slot: 3 mW at 741 ps is 2.2 pJ, or 1.11 mW over 2 ns.
+mode = "shift_slot"
+workload = "test=shift_fill +shift_slot"
+from_ns = "shift_slot_from_ns"
+to_ns = "shift_slot_to_ns"
+# each bank counted with one access a pulse: 3 mW at 741 ps is 2.2 pJ, or 1.11 mW over 2 ns
 macro_mw.fakeram_256x64 = 1.11
