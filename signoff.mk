@@ -14,7 +14,8 @@ TOP_SLOTS = 0 1 2 3 4
 CHECK_STEPS = flow-results xprop-netlist shift-sim flat-timing shift-hold targets floorplan-check bump-sources equivalence
 SLOT_STEPS = $(foreach group,$(TOP_SLOTS),top-shift-g$(group))
 SIGNOFF_STEPS = flow-part views-part flow-top views-top signoff-part part-shift shift_slot_pfr_part \
-  shift_slot_pfr_part_bound $(CHECK_STEPS) signoff-top $(SLOT_STEPS) pictures views
+  shift_slot_load $(CHECK_STEPS) signoff-top $(SLOT_STEPS) pictures views
+TOP_SLOT_LOADS = $(foreach group,0 1 2 3,signoff/power/pfr_top_shift_g$(group).toml)
 
 .PHONY: signoff signoff-deps signoff-steps signoff-summary
 
@@ -29,15 +30,14 @@ signoff: signoff-deps
 	-$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps
 	$(MAKE) --no-print-directory signoff-summary
 
-# SIGNOFF_RELEASE=1 adds a run of each level under the release bars, whose verdicts are reported
-# but not judged, since the partition's open tool row fails its bars by design
+# SIGNOFF_RELEASE=1 adds a run of each level under the release bars, judged with the rest
 SIGNOFF_RELEASE ?=
 RELEASE_STEPS = $(if $(SIGNOFF_RELEASE),release-part release-top)
 
 signoff-steps: $(addprefix $(STEPS)/,$(addsuffix .status,$(SIGNOFF_STEPS) $(RELEASE_STEPS)))
 
 signoff-summary:
-	@python3 scripts/signoff_summary.py $(STEPS) signoff/pending $(SIGNOFF_STEPS) $(if $(RELEASE_STEPS),--reported $(RELEASE_STEPS)) \
+	@python3 scripts/signoff_summary.py $(STEPS) signoff/pending $(SIGNOFF_STEPS) $(RELEASE_STEPS) --printed shift_slot_load \
 	  > $(SIGNOFF_OUT)/summary.txt; result=$$?; cat $(SIGNOFF_OUT)/summary.txt; exit $$result
 
 # A step always leaves its status, so that the steps after it run and the summary judges them all.
@@ -88,8 +88,9 @@ $(STEPS)/part-shift.status: $(STEPS)/flow-part.status
 $(STEPS)/shift_slot_pfr_part.status: $(STEPS)/part-shift.status
 	$(call step,shift_slot_pfr_part,$(call signoff_run,pfr_part,-D load=shift_slot --only power$(comma)ir -j $(VARIANT_JOBS),pfr_part_shift_slot),$(SIGNOFF_OUT)/pfr_part_shift_slot)
 
-$(STEPS)/shift_slot_pfr_part_bound.status: $(STEPS)/part-shift.status
-	$(call step,shift_slot_pfr_part_bound,python3 scripts/shift_slot_pfr_part.py $(SIGNOFF_OUT)/pfr_part_shift signoff/pfr_part.limits.toml)
+# the slot run against the bound from the frame, and against the load that the top's slots count
+$(STEPS)/shift_slot_load.status: $(STEPS)/part-shift.status $(STEPS)/shift_slot_pfr_part.status
+	$(call step,shift_slot_load,python3 scripts/shift_slot_load.py $(SIGNOFF_OUT)/pfr_part_shift $(SIGNOFF_OUT)/pfr_part_shift_slot $(TOP_SLOT_LOADS))
 
 $(STEPS)/top-shift-g0.status: $(STEPS)/flow-top.status
 $(foreach group,$(filter-out 0,$(TOP_SLOTS)),$(eval $(STEPS)/top-shift-g$(group).status: $(STEPS)/top-shift-g$(shell expr $(group) - 1).status))

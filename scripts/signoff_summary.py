@@ -3,9 +3,10 @@
 their main figures. A failed step passes only where signoff/pending has a row of its name, and a
 row of a step's name under which the step passed fails, so that the list stays true.
 
-usage: signoff_summary.py STEP_FOLDER PENDING STEP [STEP ...] [--reported STEP ...]
+usage: signoff_summary.py STEP_FOLDER PENDING STEP [STEP ...] [--reported STEP ...] [--printed STEP ...]
 
-Steps after --reported are printed with their verdicts and not judged.
+Steps after --reported are printed with their verdicts and not judged. Steps after --printed are
+judged steps whose logs are short and printed whole.
 """
 import json
 import os
@@ -66,11 +67,22 @@ def signoff_lines(folder, step):
     return lines
 
 
+def log_lines(folder, step):
+    try:
+        with open(os.path.join(folder, f"{step}.log")) as handle:
+            return [line.rstrip() for line in handle if line.strip()]
+    except OSError:
+        return ["no log"]
+
+
 def main():
     if len(sys.argv) < 4:
         sys.exit(__doc__)
     folder, pending = sys.argv[1], pending_rows(sys.argv[2])
-    steps, reported = sys.argv[3:], []
+    steps, reported, printed = sys.argv[3:], [], []
+    if "--printed" in steps:
+        printed = steps[steps.index("--printed") + 1:]
+        steps = steps[:steps.index("--printed")]
     if "--reported" in steps:
         reported = steps[steps.index("--reported") + 1:]
         steps = steps[:steps.index("--reported")]
@@ -90,6 +102,9 @@ def main():
         print(f"{status:4} {step:28} {detail}")
         for line in signoff_lines(folder, step):
             print(f"     {'':28} {line}")
+        if step in printed:
+            for line in log_lines(folder, step):
+                print(f"     {'':28} {line}")
     print(f"signoff: {counts['PASS']} passed, {counts['FAIL']} failed, {counts['OPEN']} open in signoff/pending")
     return 1 if counts["FAIL"] else 0
 

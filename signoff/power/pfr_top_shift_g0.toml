@@ -1,6 +1,5 @@
 # Only u_part0 pulses in this slot, but one figure serves every partition, so all four count
-# with the partition's load over its slot: five times the dynamic power of the frame in the
-# partition's shift run, plus its leakage (5 x 13.27 + 2.21 mW). The top's macros take no edge
-# here, so they count with their Liberty power alone.
+# with the partition's load over its slot, 67.55 mW in the partition's slot run (-D load=shift_slot).
+# The top's macros take no edge here, so they count with their Liberty power alone.
 [power]
-macro_mw.pfr_part = 68.5
+macro_mw.pfr_part = 67.55
