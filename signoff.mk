@@ -7,7 +7,9 @@ SIGNOFF_JOBS = 8
 PART_SIGNOFF_JOBS = 6
 RELEASE_PART_JOBS = 4
 VARIANT_JOBS = 2
-SIGNOFF_PARALLEL = 4
+# three steps side by side: with four, the partition's whole run, the shift variants and flat
+# timing together ran out of the 47 GB of memory
+SIGNOFF_PARALLEL = 3
 SIGNOFF_ARGS ?=
 TOP_SLOTS = 0 1 2 3 4
 

@@ -118,7 +118,7 @@ function checks take about 10 and 13 minutes side by side.
 
 `make signoff` is the sign-off of the design. From an empty `build/` it
 builds both levels to GDS with their ECO stages and the partition's views,
-then runs, four steps side by side:
+then runs, three steps side by side:
 
 - the whole `signoff run` of `signoff/pfr_part.toml` and then of
   `signoff/pfr_top.toml`, every check, DRC and LVS included;
