@@ -36,7 +36,11 @@ signoff: signoff-deps
 SIGNOFF_RELEASE ?=
 RELEASE_STEPS = $(if $(SIGNOFF_RELEASE),release-part release-top)
 
-signoff-steps: $(addprefix $(STEPS)/,$(addsuffix .status,$(SIGNOFF_STEPS) $(RELEASE_STEPS)))
+# The whole runs are listed first, so that make starts them as soon as they can run: they are the
+# longest chain of the steps.
+FIRST_STEPS = flow-part views-part flow-top views-top signoff-part signoff-top $(RELEASE_STEPS)
+
+signoff-steps: $(addprefix $(STEPS)/,$(addsuffix .status,$(FIRST_STEPS) $(filter-out $(FIRST_STEPS),$(SIGNOFF_STEPS))))
 
 signoff-summary:
 	@python3 scripts/signoff_summary.py $(STEPS) signoff/pending $(SIGNOFF_STEPS) $(RELEASE_STEPS) --printed shift_slot_load \
