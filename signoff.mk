@@ -133,7 +133,7 @@ $(STEPS)/equivalence.status: $(STEPS)/bump-sources.status
 	$(call step,equivalence,$(MAKE) --no-print-directory equivalence)
 
 # pictures and the hand-off set, from the runs above
-$(STEPS)/pictures.status: $(STEPS)/signoff-part.status $(STEPS)/signoff-top.status $(STEPS)/part-shift.status \
+$(STEPS)/pictures.status: $(STEPS)/signoff-part.status $(STEPS)/signoff-top.status $(STEPS)/shift_slot_pfr_part.status \
     $(STEPS)/top-shift-g3.status
 	$(call step,pictures,$(MAKE) --no-print-directory pictures ir-maps)
 

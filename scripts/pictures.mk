@@ -9,10 +9,11 @@ PICTURE_TOP_DEF ?= $(BUILD)/pfr_top/final.def
 PICTURE_PART_LEF ?= $(BUILD)/pfr_part/pfr_part.lef
 PICTURE_MACRO_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
-# sign-off runs that the drop maps read; the top's shift map is of its worst slot
+# sign-off runs that the drop maps read; the shift maps are of the partition's slot and the top's
+# worst slot
 IR_PART_RUN ?= $(BUILD)/signoff_clean/pfr_part
 IR_TOP_RUN ?= $(BUILD)/signoff_clean/pfr_top
-IR_PART_SHIFT_RUN ?= $(BUILD)/signoff_clean/pfr_part_shift
+IR_PART_SHIFT_RUN ?= $(BUILD)/signoff_clean/pfr_part_shift_slot
 IR_TOP_SHIFT_SLOT ?= 3
 IR_TOP_SHIFT_RUN ?= $(BUILD)/signoff_clean/pfr_top_shift_g$(IR_TOP_SHIFT_SLOT)
 
@@ -45,7 +46,7 @@ ir-maps:
 	mkdir -p $(PICTURES)
 	rm -f $(PICTURES)/ir_maps.txt $(PICTURES)/ir_maps.txt.new
 	$(foreach net,VDD VSS,$(call ir_map,$(IR_PART_RUN),$(net),pfr_part,func,pfr_part_ir_func_$(net)))
-	$(foreach net,VDD VSS,$(call ir_map,$(IR_PART_SHIFT_RUN),$(net),pfr_part,shift$(comma) group 0 frame,pfr_part_ir_shift_$(net)))
+	$(foreach net,VDD VSS,$(call ir_map,$(IR_PART_SHIFT_RUN),$(net),pfr_part,shift$(comma) group 0 slot,pfr_part_ir_shift_$(net)))
 	$(foreach net,VDD VSS,$(call ir_map,$(IR_TOP_RUN),$(net),pfr_top,func,pfr_top_ir_func_$(net)))
 	$(foreach net,VDD VSS,$(call ir_map,$(IR_TOP_SHIFT_RUN),$(net),pfr_top,shift$(comma) slot $(IR_TOP_SHIFT_SLOT),pfr_top_ir_shift_g$(IR_TOP_SHIFT_SLOT)_$(net)))
 	mv $(PICTURES)/ir_maps.txt.new $(PICTURES)/ir_maps.txt
