@@ -128,10 +128,14 @@ Second review
      - serious
      - The sampled enable loads at the falling edge that ends group 4's
        pulse, when every group clock is low, and each multiplexer select
-       has a clock-gating check in shift.
-     - bench run ``scan``, the shift simulation, shift-mode gating checks
-     - bench run and shift simulation pass; the gating checks pass in the
-       top's sign-off (signoff-top-9)
+       has a data check in shift against its own pulse. Group 4's check is
+       held against the fall at 9 ns by a multicycle of its own.
+     - bench run ``scan``, the shift simulation, the shift-mode data checks
+       at sign-off and in flat timing
+     - bench run and shift simulation pass; group 4's select holds
+       +230.1 ps at FF and +413.8 ps at SS (select-hold-1,
+       ``runs/shift_hold.rst``). Until release 1.0.1 the timer paired that
+       select with the fall one frame earlier, so the pair was not timed
    * - S2
      - A sender that keeps its credits through a core reset holds 13
        credits for 8 entries and later overflows the lane buffer.
@@ -177,4 +181,4 @@ Second review
        that slot's activity, and the worst result is held to the limit.
      - shift variant of the top's sign-off configuration, one a group
        (``-D load=shift -D group=N``)
-     - passes in all five slots (at most 0.70%)
+     - passes in all five slots (at most 0.69%, signoff-clean-5)

@@ -258,7 +258,7 @@ of the section Sign-off figures.
 
 The top's worst ``VDD`` drop sits at the odd list store macro in the
 south-east corner, and its worst ``VSS`` drop at a clock buffer in the west
-band (signoff-clean-2). The north-east corner under the keep-out, which has no
+band (signoff-clean-5). The north-east corner under the keep-out, which has no
 bump overhead, is not the worst point.
 
 Clocks
@@ -529,10 +529,11 @@ under the workload. The following figures are therefore estimates.
   ``u_part2``'s scan input) and its worst shift setup path (into
   ``u_part0``'s ``scan_en``).
 * The top's power and drop, which take each partition at one stated figure:
-  132.13 mW under the workload (the partition's own sign-off power), 68.5 mW
-  in shift slots 0 to 3 (above the slot bound of 68.1 mW) and its leakage of
+  132.13 mW under the workload (the partition's own sign-off power), 67.55 mW
+  in shift slots 0 to 3 (the partition's slot run) and its leakage of
   2.21 mW in slot 4.
-* The partition's shift drop over its slot, scaled from its frame.
+* The partition's shift drop over its slot, which is taken in a power mode
+  whose clock pulses every 2 ns (``runs/shift_slot.rst``).
 
 The table of the next section marks each figure that is an estimate.
 
@@ -540,8 +541,8 @@ Sign-off figures
 ----------------
 
 The figures below come from one clean run of ``make signoff`` from an empty
-build, signoff-clean-2 at commit c54b0c1: its whole sign-off runs of both
-levels, its power variants and its flat timing.
+build, signoff-clean-5 at commit 44ff9f3 (release 1.0.1): its whole
+sign-off runs of both levels, its power variants and its flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -554,146 +555,144 @@ levels, its power variants and its flat timing.
    * - Partition die area
      - 30,054 um2
      - 30,053.3 um2
-     - signoff-clean-2
+     - signoff-clean-5
      - measured
    * - Top die area
      - 155,130 um2
      - 155,127.3 um2
-     - signoff-clean-2
+     - signoff-clean-5
      - measured
    * - Partition, functional setup at SS
      - 0
      - +16.5 ps, bank 11's read data into its port register
-     - signoff-clean-2
+     - signoff-clean-5
      - estimate (macro)
    * - Partition, shift setup at SS
      - 0
      - +79.9 ps, ``scan_en`` into a bank queue's clock gate
-     - signoff-clean-2
+     - signoff-clean-5
      - measured
    * - Partition, hold at FF, both modes
      - 0
      - +9.4 ps
-     - signoff-clean-2
+     - signoff-clean-5
      - measured
    * - Partition, clock pin slew at TT
      - 60 ps
      - 35.6 ps
-     - signoff-clean-2
+     - signoff-clean-5
      - measured
    * - Partition, mean clock arrival at SS, from ``clk``
      -
      - 209.3 ps
-     - signoff-clean-2
+     - signoff-clean-5
      - measured
    * - Top, functional setup at SS
      - 0
      - +25.9 ps, ``scan_in[23]`` into ``u_part2/scan_in[7]``
-     - signoff-clean-2
+     - signoff-clean-5
      - estimate (abstract)
    * - Top, shift setup at SS
      - 0
      - +73.1 ps, sampled scan enable into ``u_part0/scan_en``
-     - signoff-clean-2
+     - signoff-clean-5
      - estimate (abstract)
    * - Top, hold at FF, both modes
      - 0
      - +8.5 ps
-     - signoff-clean-2
+     - signoff-clean-5
      - measured
    * - Top, minimum period at each partition ``clk`` at SS
      - 0
      - +8.9 ps
-     - signoff-clean-2
+     - signoff-clean-5
      - estimate (abstract)
    * - Top, mean clock arrival at SS, from ``clk``
      -
      - 402.5 ps (core), 404.6 ps (AXI)
-     - signoff-clean-2
+     - signoff-clean-5
      - measured
    * - Top, clock pin slew at TT
      - 60 ps
      - 31.0 ps
-     - signoff-clean-2
+     - signoff-clean-5
      - measured
    * - Flat timing, functional setup at SS and hold at FF
      - 0
      - +9.4 ps, +3.5 ps
-     - signoff-clean-2
+     - signoff-clean-5
      - estimate (macro)
    * - Core clock skew across the hierarchy, SS
      - 120 ps
      - 101.2 ps
-     - signoff-clean-2
+     - signoff-clean-5
      - measured
    * - Partition power under the workload, TT
      -
      - 132.1 mW
-     - signoff-clean-2
+     - signoff-clean-5
      - estimate (macro)
    * - Top power under the workload, TT
      -
      - 570.2 mW, with the partitions
-     - signoff-clean-2
+     - signoff-clean-5
      - estimate (abstract, macro)
    * - Partition drop, functional
      - 0.6%
      - 0.385% VDD (2.70 mV), 0.419% VSS (2.93 mV)
-     - signoff-clean-2
+     - signoff-clean-5
      - estimate (macro)
    * - Top drop, functional
      - 1.8%
      - 1.677% VDD (11.74 mV), 1.238% VSS (8.66 mV)
-     - signoff-clean-2
+     - signoff-clean-5
      - estimate (abstract, macro)
    * - Both levels, functional, sum of the above
      - 2.4% (3% at 1.25 times)
      - 2.062% VDD and 1.656% VSS, 2.58% and 2.07% at 1.25 times
-     - signoff-clean-2
+     - signoff-clean-5
      - estimate
    * - Top drop, shift slots 0 to 3
      - 1.8%
-     - 0.697% VDD, 0.626% VSS (274.68 mW)
-     - signoff-clean-2
+     - 0.687% VDD, 0.617% VSS (270.87 mW)
+     - signoff-clean-5
      - estimate (abstract)
    * - Top drop, shift slot 4
      - 1.8%
      - 0.586% VDD, 0.435% VSS (28.18 mW)
-     - signoff-clean-2
+     - signoff-clean-5
      - estimate (abstract, macro)
    * - Partition drop, over a shift frame
      - 0.6%
      - 0.035% (15.35 mW)
-     - signoff-clean-2
+     - signoff-clean-5
      - estimate (macro)
    * - Partition drop, over its shift slot
      - 0.6%
-     - at most 0.174% (68.1 mW), bounded from the frame
-     - signoff-clean-2, open in ``signoff/pending``
-     - estimate
+     - 0.157% VDD, 0.171% VSS (67.55 mW)
+     - signoff-clean-5
+     - estimate (macro)
    * - Staggered shift simulation on the final netlists
      - no mismatch
      - 66,124 scan outputs over 3,881 shifts a group
-     - signoff-clean-2
+     - signoff-clean-5
      - measured
 
 Signed off and open
 ~~~~~~~~~~~~~~~~~~~
 
-Both levels are signed off by the clean run signoff-clean-2: SIGNOFF PASS
-for the partition (29 checks passed, the record check writing its figures)
-and for the top (30 checks passed, among them the levels check on the
-partition's passing run on the same GDS). The project's own checks of the
-same run passed: the targets, the staggered shift simulation, the four-state
-reset check, flat timing, the shift-mode hold report and the equivalence of
-both final netlists with the RTL. The committed views (``views/``) are held
-by the rebuilt check in both runs.
+Both levels are signed off by the clean run signoff-clean-5: SIGNOFF PASS
+for the partition (29 checks passed) and for the top (30 checks passed,
+among them the levels check on the partition's passing run on the same
+GDS), the record check writing its figures in both, and SIGNOFF PASS under
+the release bars at both levels. The project's own checks of the same run
+passed: the targets, the staggered shift simulation, the four-state reset
+check, flat timing, the shift-mode hold report and the equivalence of both
+final netlists with the RTL. The committed views (``views/``) are held by
+the rebuilt check in both runs.
 
-One item stays open in ``signoff/pending``, under the key
-``shift_slot_pfr_part``. Sign-off's power check takes no window shorter than
-one cycle of a clock, and a partition has only its 10 ns group clock, so the
-partition's shift power and drop cannot be taken over its 2 ns slot. The
-frame gives 0.035%, and ``scripts/shift_slot_pfr_part.py`` bounds the slot at
-0.174% against 0.6%, by scaling the frame's dynamic power and drop by five.
+``signoff/pending`` is empty. The partition's drop over its 2 ns shift slot
+is taken by sign-off in a power mode whose clock pulses every 2 ns
+(``runs/shift_slot.rst``), at 0.171% against 0.6%.
 The mutant survivors, four in the partition's control logic and three at the
 top, stay listed with their study in ``runs/mutant_survivors.rst``.

@@ -688,10 +688,11 @@ prints the window of each slot, and each level's sign-off configuration
 takes the shift load with ``-D load=shift`` (at the top also
 ``-D group=N``). The power check needs a whole cycle of a clock in its
 window, and a partition has only its 10 ns group clock, so the partition's
-shift load is taken over its frame: its slot load is at most five times
-the frame's dynamic power plus leakage. The top states each partition at
-that slot load (68.5 mW) in slots 0 to 3 and at its leakage in slot 4, and
-the top's macros at one access per slot in slot 4.
+slot is taken in a power mode of its own (``-D load=shift_slot``), in which
+the same run with ``+shift_slot`` pulses the partition's clock every 2 ns.
+That delivers one frame's switching in each 2 ns cycle. The top states each
+partition at that slot load (67.55 mW) in slots 0 to 3 and at its leakage
+in slot 4, and the top's macros at one access per slot in slot 4.
 
 RTL freeze
 ----------

@@ -10,7 +10,8 @@ ports. Between groups the timer pairs the launching pulse with the capturing
 group's pulse in the same or the next frame, so the stagger adds 2 to 9 ns to
 every hold check between groups, and those paths cannot fail hold.
 
-The figures below are from run signoff-clean-2 (commit c54b0c1): the
+The figures below are from run signoff-clean-2 (commit c54b0c1), and
+signoff-clean-5 (commit 44ff9f3, release 1.0.1) gave the same: the
 sign-off runs of each level at FF, and the flat shift-mode hold report of
 ``make shift-hold`` (``scripts/shift_hold.tcl``, both final netlists with
 the flow's parasitics and 5% OCV, 139,368 endpoints, each in at least one

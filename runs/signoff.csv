@@ -54,12 +54,12 @@ pfr_top,bench_shift_to_ns_g4,13255.5
 pfr_top,cell_area_um2,2739.74
 pfr_top,core_area_um2,151739
 pfr_top,die_area_um2,155127
-pfr_top,excepted_endpoints,15
-pfr_top,exceptions,16
+pfr_top,excepted_endpoints,16
+pfr_top,exceptions,18
 pfr_top,hold_slack_ns,0.008548
 pfr_top,list_interval_by_banks,256
 pfr_top,max_delays_ns,0.741
-pfr_top,multicycles,10
+pfr_top,multicycles,9
 pfr_top,period_ns,0.741
 pfr_top,power_mw,570.153
 pfr_top,setup_slack_ns,0.025863
