@@ -437,3 +437,69 @@ macros. A record of each row sits beside this table.
      - 0
      - n/a
      - ``signoff_clean.rst``
+   * - select-hold-1
+     - 0e62a36
+     - pfr_top
+     - flat timing and the top alone in shift, group 4's select hold pair
+     - n/a
+     - n/a
+     - +230.1 (FF), +413.8 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - ``shift_hold.rst``
+   * - slot-variant-1
+     - 165fa4b
+     - pfr_part
+     - power and drop over the 2 ns slot in mode ``shift_slot``, and over the frame
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``shift_slot.rst``
+   * - signoff-clean-3
+     - de97b4a
+     - both
+     - ``make signoff``, stopped: a compile ran out of memory
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``signoff_clean.rst``
+   * - signoff-clean-4
+     - ba64964
+     - both
+     - ``make signoff``, stopped: top SIGNOFF FAIL (rebuilt, record)
+     - +16.5, +25.9
+     - 0
+     - +9.4, +8.5 (FF)
+     - 0
+     - 0
+     - see record
+     - ``signoff_clean.rst``
+   * - signoff-clean-5
+     - 44ff9f3
+     - both
+     - ``make signoff``, whole sign-off, SIGNOFF PASS at both levels
+     - +16.5, +25.9
+     - 0
+     - +9.4, +8.5 (FF)
+     - 0
+     - 0
+     - see record
+     - ``signoff_clean.rst``
+   * - signoff-clean-5 release
+     - 44ff9f3
+     - both
+     - ``--release`` at each level, SIGNOFF PASS at both levels
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - n/a
+     - ``signoff_clean.rst``

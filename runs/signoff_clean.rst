@@ -27,6 +27,24 @@ the top) on route-6 passed at both levels with the locked die-area goals
      - ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1``
      - 2 h 52 min, the release runs included
      - both levels SIGNOFF PASS; 24 steps passed, 0 failed, 1 open
+   * - signoff-clean-3
+     - de97b4a
+     - ``make signoff SIGNOFF_RELEASE=1``
+     - stopped after 20 min
+     - the partition's whole run failed when a compile of its gate-level
+       bench ran out of memory
+   * - signoff-clean-4
+     - ba64964
+     - ``make signoff SIGNOFF_RELEASE=1``
+     - stopped after 1 h 29 min, in the top's release run
+     - partition SIGNOFF PASS (30 checks), top SIGNOFF FAIL on ``rebuilt``
+       and ``record``; every other step passed
+   * - signoff-clean-5
+     - 44ff9f3
+     - ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1``
+     - 1 h 44 min, the release runs included
+     - both levels SIGNOFF PASS, whole and under the release bars;
+       27 steps passed, 0 failed, 0 open
 
 signoff-clean-1 rebuilt both GDS files byte for byte as route-6 had them
 (partition ``4b15dbbb``, top ``f4db7bde``). Its four failures were steps of
@@ -194,3 +212,97 @@ margin lies on a scan port that the tester holds static in functional mode
 macro model at 3 mW an access (``doc/integration.rst``). Sign-off extracts
 one set of parasitics for its three corners, so the hand-off set holds one
 SPEF a level.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 takes the partition's shift slot by sign-off itself and times
+group 4's clock select (``shift_slot.rst``, ``shift_hold.rst``). Three clean
+runs were started for it, each on a fresh clone with an empty build.
+
+signoff-clean-3 ran four steps side by side. While the partition's whole
+run compiled its gate-level bench, two shift variants and four flat timing
+sessions ran beside it, and a compile was killed for lack of memory (47 GB),
+so that run failed. ``make signoff`` now runs three steps side by side.
+
+signoff-clean-4 passed every step but the top's whole run, which failed two
+checks. The committed chain view differed from the built one in its header
+alone, which holds the checksum of the top's shift constraints, and the top's
+exception counts had moved with group 4's multicycle (exceptions 16 to 18,
+excepted endpoints 15 to 16, multicycles 10 to 9). The chain view was
+renewed, and signoff-clean-5 records its figures (``--record``).
+
+signoff-clean-5 is the run of release 1.0.1. It rebuilt both GDS files byte
+for byte as release 1.0 has them (partition ``4b15dbbb``, top
+``f4db7bde``). From ``build/signoff_clean/summary.txt``, without the
+variants' check lists and the cross-check's lines (given in
+``shift_slot.rst``)::
+
+    PASS flow-part                    169 s
+    PASS views-part                   0 s
+    PASS flow-top                     339 s
+    PASS views-top                    4 s
+    PASS signoff-part                 1682 s
+                                      SIGNOFF PASS pfr_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS part-shift                   1116 s
+                                      15.35 mW, drop 0.035%
+    PASS shift_slot_pfr_part          1050 s
+                                      67.55 mW, drop 0.171%
+    PASS shift_slot_load              0 s
+    PASS flow-results                 0 s
+    PASS xprop-netlist                3 s
+    PASS shift-sim                    19 s
+    PASS flat-timing                  487 s
+    PASS shift-hold                   609 s
+    PASS targets                      0 s
+    PASS floorplan-check              2 s
+    PASS bump-sources                 2 s
+    PASS equivalence                  19 s
+    PASS signoff-top                  1627 s
+                                      SIGNOFF PASS pfr_top: 30 passed; not applicable: frozen, antenna, faults, record
+    PASS top-shift-g0                 503 s
+                                      270.87 mW, drop 0.687%
+    PASS top-shift-g1                 444 s
+                                      270.87 mW, drop 0.687%
+    PASS top-shift-g2                 432 s
+                                      270.88 mW, drop 0.687%
+    PASS top-shift-g3                 434 s
+                                      270.87 mW, drop 0.687%
+    PASS top-shift-g4                 460 s
+                                      28.18 mW, drop 0.586%
+    PASS pictures                     27 s
+    PASS views                        1 s
+    PASS release-part                 2339 s
+                                      SIGNOFF PASS pfr_part: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS release-top                  1639 s
+                                      SIGNOFF PASS pfr_top: 31 passed; not applicable: frozen, antenna, faults
+    signoff: 27 passed, 0 failed, 0 open in signoff/pending
+
+The whole runs' figures are those of signoff-clean-2 above, but for the
+exception counts. The shift variants gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Power
+     - Drop (limit)
+   * - ``pfr_part -D load=shift``, group 0's frame
+     - 15.35 mW
+     - 0.032% VDD, 0.035% VSS (0.6%)
+   * - ``pfr_part -D load=shift_slot``, group 0's slot
+     - 67.55 mW
+     - 0.157% VDD, 0.171% VSS (0.6%)
+   * - ``pfr_top -D load=shift -D group=N``, N from 0 to 3
+     - 270.87 to 270.88 mW
+     - 0.687% VDD, 0.617% VSS (1.8%)
+   * - ``pfr_top -D load=shift -D group=4``
+     - 28.18 mW
+     - 0.586% VDD, 0.435% VSS (1.8%)
+
+Flat timing judged group 4's select at +230.1 ps at FF and +413.8 ps at SS,
+and every other project check gave the figures of signoff-clean-2. The
+partition's shift drop map in ``pictures/`` is drawn from the slot run by
+``make ir-maps`` at commit 2ef0d24 on the build of signoff-clean-5, after
+the run, and the top's map of slot 3 from that run's pictures step.
+

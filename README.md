@@ -12,57 +12,52 @@ steering, an AXI4-Lite register file and the clock and test unit with its
 staggered shift clocks. The design has 208,662 cells over both levels and
 68 macros.
 
-![Top level: four partitions, the east macro band, the keep-out and the M8 and M9 mesh (run signoff-clean-2)](runs/pictures/pfr_top_small.png)
+![Top level: four partitions, the east macro band, the keep-out and the M8 and M9 mesh (run signoff-clean-5)](runs/pictures/pfr_top_small.png)
 
 ## State
 
 Both levels are signed off by one clean run of `make signoff` from an empty
-build (run signoff-clean-2, commit c54b0c1): SIGNOFF PASS for the partition
-(29 checks passed, the record check writing its figures) and for the top
-(30 checks passed). Every project check of that run passes, and every power
-variant that sign-off takes passes its drop limit. Release
-1.0 is described in `doc/release_1.0.rst`.
+build (run signoff-clean-5, commit 44ff9f3): SIGNOFF PASS for the partition
+(29 checks passed) and for the top (30 checks passed), with the record check
+writing its figures, and SIGNOFF
+PASS under the release bars at both levels (`--release`). Every project
+check of that run passes, and every power variant passes its drop limit,
+the partition's 2 ns shift slot included. `signoff/pending` is empty, so
+nothing is open at the release commit. Release 1.0.1 is described in
+`doc/release_1.0.1.rst`, and the run in `runs/signoff_clean.rst`.
 
-One item stays open, in `signoff/pending`: sign-off takes no power window
-shorter than one cycle of the partition's 10 ns group clock, so the
-partition's drop over its 2 ns shift slot is bounded from its frame by
-`scripts/shift_slot_pfr_part.py` (a tool row). Under the release bars
-(`--release`), which do not read a row of the project's own key, the
-partition passes (30 checks) and so does the top (31 checks), both in run
-signoff-clean-2 (`runs/signoff_clean.rst`). The project still counts the
-release open on its row. Mutant survivors remain (four in the partition's
-control logic, three at the top), with their study and the proofs of
-`make formal` in `runs/mutant_survivors.rst`. The RTL is frozen at
-commit d107ac9, and a later RTL change needs a reason from a report, a
-review or a failing test.
+Mutant survivors remain (four in the partition's control logic, three at
+the top), with their study and the proofs of `make formal` in
+`runs/mutant_survivors.rst`. The RTL is frozen at commit d107ac9, and a
+later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures are from run signoff-clean-2 (commit c54b0c1) unless a row names
+Figures are from run signoff-clean-5 (commit 44ff9f3) unless a row names
 another run. Slack is at SS with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, partition | 741 ps, setup and hold clean at SS and FF | setup +16.5 ps func (bank 11's read data into its port register), +79.9 ps shift; hold +9.4 ps at FF | signoff-clean-2 |
-| Core clock, top | 741 ps | setup +25.9 ps func on `scan_in[23]` into `u_part2` (a scan port held static in func, see `doc/constraints.rst`); worst path from a functional port +33.8 ps (`rec_data[138]` into lane 2), worst from a register or macro +68.5 ps (list store); shift +73.1 ps; hold +8.5 ps at FF | signoff-clean-2 |
-| Flat timing across the hierarchy | clean | func setup +9.4 ps, hold +3.5 ps at FF (`rec_data[67]` into lane 1); shift setup +72.1 ps, hold +9.4 ps at FF | signoff-clean-2 |
-| Throughput | 8 records a cycle | 8.000 | signoff-clean-2 (bench) |
-| List interval | 16 cycles at 16 banks | 16.000 | signoff-clean-2 (bench) |
-| Cells, partition | 49,100 planned (`doc/plan.rst`) | 49,096 synthesized, 58,747 placed | signoff-clean-2 |
-| Cells, top's own | 12,500 planned | 12,453 synthesized, 19,370 placed | signoff-clean-2 |
-| Die area | 30,054 um2 partition, 155,130 um2 top (goals) | 30,053.3 and 155,127.3 um2 | signoff-clean-2 |
-| SLVT share | at most 32% of cells | 9.5% partition, 9.8% top | signoff-clean-2 (targets) |
-| Hold buffers | under 7% of cell area | 3.4% partition, 4.2% top | signoff-clean-2 (targets) |
-| Core clock skew across the hierarchy | 120 ps | 101.2 ps over every register of both levels, flat at SS | signoff-clean-2 (targets) |
-| Skew within a shift group | 60 ps | 48.9 ps partition, 44.5 ps top group 4, common-path pessimism removed (57.7 and 75.2 ps without) | signoff-clean-2 (targets) |
-| Static IR drop, partition | 0.6% | 0.419% functional; 0.035% over a shift frame; at most 0.174% over the 2 ns slot, bounded from the frame (tool row) | signoff-clean-2 |
-| Static IR drop, top | 1.8% | 1.677% VDD, 1.238% VSS functional; 0.697% VDD, 0.626% VSS in shift slots 0 to 3 and 0.586% in slot 4 | signoff-clean-2 |
-| Clock pin slew at TT | 60 ps | 35.6 ps partition, 31.0 ps top | signoff-clean-2 |
-| Shift through every chain | passes on the final netlists | 66,124 scan outputs over 3,881 shifts a group, no mismatch | signoff-clean-2 |
-| Shift-mode hold at FF, flat | clean | +9.4 ps within a group, +25.2 ps on the test wiring, +161.7 ps at the partition edges (`runs/shift_hold.rst`) | signoff-clean-2 |
-| Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | signoff-clean-2 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; mutants 30 of 30 and 16 of 20 partition, 28 of 30 and 19 of 20 top | signoff-clean-2 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | signoff-clean-2 |
+| Core clock, partition | 741 ps, setup and hold clean at SS and FF | setup +16.5 ps func (bank 11's read data into its port register), +79.9 ps shift; hold +9.4 ps at FF | signoff-clean-5 |
+| Core clock, top | 741 ps | setup +25.9 ps func on `scan_in[23]` into `u_part2` (a scan port held static in func, see `doc/constraints.rst`); worst path from a functional port +33.8 ps (`rec_data[138]` into lane 2), worst from a register or macro +68.5 ps (list store); shift +73.1 ps; hold +8.5 ps at FF | signoff-clean-5 |
+| Flat timing across the hierarchy | clean | func setup +9.4 ps, hold +3.5 ps at FF (`rec_data[67]` into lane 1); shift setup +72.1 ps, hold +9.4 ps at FF; group 4's clock select against its own pulse fall +230.1 ps at FF, +413.8 ps at SS | signoff-clean-5 |
+| Throughput | 8 records a cycle | 8.000 | signoff-clean-5 (bench) |
+| List interval | 16 cycles at 16 banks | 16.000 | signoff-clean-5 (bench) |
+| Cells, partition | 49,100 planned (`doc/plan.rst`) | 49,096 synthesized, 58,747 placed | signoff-clean-5 |
+| Cells, top's own | 12,500 planned | 12,453 synthesized, 19,370 placed | signoff-clean-5 |
+| Die area | 30,054 um2 partition, 155,130 um2 top (goals) | 30,053.3 and 155,127.3 um2 | signoff-clean-5 |
+| SLVT share | at most 32% of cells | 9.5% partition, 9.8% top | signoff-clean-5 (targets) |
+| Hold buffers | under 7% of cell area | 3.4% partition, 4.2% top | signoff-clean-5 (targets) |
+| Core clock skew across the hierarchy | 120 ps | 101.2 ps over every register of both levels, flat at SS | signoff-clean-5 (targets) |
+| Skew within a shift group | 60 ps | 48.9 ps partition, 44.5 ps top group 4, common-path pessimism removed (57.7 and 75.2 ps without) | signoff-clean-5 (targets) |
+| Static IR drop, partition | 0.6% | 0.419% functional; 0.171% over the 2 ns shift slot (67.55 mW, `runs/shift_slot.rst`); 0.035% over a 10 ns frame | signoff-clean-5 |
+| Static IR drop, top | 1.8% | 1.677% VDD, 1.238% VSS functional; 0.687% VDD, 0.617% VSS in shift slots 0 to 3 and 0.586% in slot 4 | signoff-clean-5 |
+| Clock pin slew at TT | 60 ps | 35.6 ps partition, 31.0 ps top | signoff-clean-5 |
+| Shift through every chain | passes on the final netlists | 66,124 scan outputs over 3,881 shifts a group, no mismatch | signoff-clean-5 |
+| Shift-mode hold at FF, flat | clean | +9.4 ps within a group, +25.2 ps on the test wiring, +161.7 ps at the partition edges (`runs/shift_hold.rst`) | signoff-clean-5 |
+| Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | signoff-clean-5 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; mutants 30 of 30 and 16 of 20 partition, 28 of 30 and 19 of 20 top | signoff-clean-5 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, whole and under the release bars; nothing pending | signoff-clean-5 |
 
 The top's shift slots 0 to 3 count all four partitions at the partition's
 slot load at once, although only one partition pulses in each slot, so the
@@ -124,7 +119,8 @@ then runs, three steps side by side:
   `signoff/pfr_top.toml`, every check, DRC and LVS included;
 - every power variant with `--only power,ir`: the partition's shift frame
   and its shift slot, and the top's five shift slots;
-- the partition's slot bound from its frame (`scripts/shift_slot_pfr_part.py`);
+- the partition's slot run against the bound from its frame and against the load that the top's slots
+  count (`scripts/shift_slot_load.py`, printed in the summary);
 - the project's own checks on the final netlists and layouts: the flow's
   router violations and slack, the four-state reset check, the staggered
   shift simulation through every chain of every group, flat timing in both
@@ -136,7 +132,7 @@ then runs, three steps side by side:
 It prints one summary (`build/signoff_clean/summary.txt`) and exits non-zero
 when a step fails that `signoff/pending` does not list. It takes about two
 hours, and `SIGNOFF_RELEASE=1` adds a run of each level under the release
-bars, reported and not judged. `make final gds` builds both levels, `make
+bars, judged with the rest. `make final gds` builds both levels, `make
 place` stops at placement and `make synth` only synthesizes.
 
 `make formal` runs the induction proofs of three mutant survivors with the
