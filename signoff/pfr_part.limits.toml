@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 70,000 cells of one partition
-cells = 140000
+# twice the planned 49,100 cells of one partition at 16 banks, the planned size as corrected
+# at the first synthesis (first estimate 70,000); synthesis may give at most 1.5 times this
+cells = 98200
 
 [limits]
 # 3% per rail at 1.25 times load is 2.4% at the workload's load.

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 32,000 cells of the top's own logic
-cells = 64000
+# twice the planned 12,500 cells of the top's own logic, the planned size as corrected
+# at the first synthesis (first estimate 32,000); synthesis may give at most 1.5 times this
+cells = 25000
 
 [limits]
 # 3% per rail at 1.25 times load is 2.4% at the workload's load.
