@@ -20,16 +20,18 @@ TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/
 SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(@D)/stages \
   SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_TOOL) tools/synth.tcl
 
+# (netlist, top, constraints, files, black boxes, resets, macro libraries)
+define synthesize
+	mkdir -p $(dir $(1))
+	SYNTH_TOP=$(2) SYNTH_NETLIST=$(1) SYNTH_SDC=$(3) SYNTH_FILES="$(4)" SYNTH_BLACKBOXES="$(5)" SYNTH_RESETS="$(6)" \
+	  SYNTH_MACRO_LIBS="$(7)" $(SYNTH_RUN) > $(dir $(1))synth.log 2>&1 || { tail -40 $(dir $(1))synth.log; exit 1; }
+endef
+
+PART_MACRO_LIBS = $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeram_256x128.lib
+TOP_MACRO_LIBS = $(SYNTH_LIB_DIR)/fakeram_256x64.lib
+
 build/pfr_part/synth.v: $(PART_RTL) constraints/pfr_part_func.sdc constraints/pfr_part_common.sdc tools/synth.tcl
-	mkdir -p $(@D)
-	SYNTH_TOP=pfr_part SYNTH_NETLIST=$@ SYNTH_SDC=constraints/pfr_part_func.sdc \
-	  SYNTH_FILES="$(PART_RTL)" SYNTH_BLACKBOXES="" SYNTH_RESETS="rst" \
-	  SYNTH_MACRO_LIBS="$(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeram_256x128.lib" \
-	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	$(call synthesize,$@,pfr_part,constraints/pfr_part_func.sdc,$(PART_RTL),,rst,$(PART_MACRO_LIBS))
 
 build/pfr_top/synth.v: $(TOP_RTL) constraints/pfr_top_func.sdc constraints/pfr_top_common.sdc tools/synth.tcl
-	mkdir -p $(@D)
-	SYNTH_TOP=pfr_top SYNTH_NETLIST=$@ SYNTH_SDC=constraints/pfr_top_func.sdc \
-	  SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES="pfr_part" SYNTH_RESETS="rst_n axi_aresetn" \
-	  SYNTH_MACRO_LIBS="$(SYNTH_LIB_DIR)/fakeram_256x64.lib" \
-	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	$(call synthesize,$@,pfr_top,constraints/pfr_top_func.sdc,$(TOP_RTL),pfr_part,rst_n axi_aresetn,$(TOP_MACRO_LIBS))

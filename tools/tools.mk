@@ -8,3 +8,4 @@ include tools/xprop.mk
 include tools/shift.mk
 include tools/flat.mk
 include tools/eqcheck.mk
+include tools/eco_tests.mk
