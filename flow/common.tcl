@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # the tool's own additions, where the make include names a file of them
 if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
@@ -25,6 +26,10 @@ proc read_constraints {sdc} {
 }
 
 proc save_stage {name} {
+  global spare_pitch spare_min_row_length spares_may_be_used
+  if {$name ne "floorplan"} {
+    check_spares {*}$spare_pitch $spare_min_row_length $spares_may_be_used
+  }
   write_db $name.odb
   write_def $name.def
   puts "saved $name.odb and $name.def"

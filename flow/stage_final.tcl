@@ -17,6 +17,7 @@ check_antennas -report_file final_antennas.rpt
 
 # the database is written before extraction, which drops the router's patches
 save_stage final
+write_spares spares.txt
 set physical_cells [concat $filler_cells $tap_master]
 write_verilog -remove_cells $physical_cells final.v
 write_sdc final.sdc

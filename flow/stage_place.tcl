@@ -17,6 +17,7 @@ scan_stitch $scan_chains $scan_first_port $scan_group scan_chains.txt
 buffer_ports -inputs -outputs
 
 global_placement -density $place_density -timing_driven -routability_driven
+insert_spares {*}$spare_pitch $spare_min_row_length
 estimate_parasitics -placement
 repair_design
 report_stage_timing place_before_repair

@@ -17,6 +17,7 @@ TOP_GROUP = 4
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|fakeram)")
 CLOCK_GATE = re.compile(r"^ICG")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=]")
@@ -556,8 +557,15 @@ def build(args):
         records.append({"chain": chain, "group": group, "clock": clock, "scan_in": port_in, "scan_out": port_out,
                         "length": len(flops), "parity": parity, "flops": flops})
 
+    # spare flops stay off the chains, with every input tied low until a metal-only change takes one
     for level, module in (("pfr_part", part), ("pfr_top", top)):
         scan_flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)}
+        spares = {name for name in scan_flops if SPARE_FLOP.match(name)}
+        for name in sorted(spares):
+            tie = name[:-len("flop")] + "low"
+            if any(nets != [tie] for nets in module.instances[name][1].values() if nets != []):
+                raise ChainError(f"{level}: spare flop {name} has a pin off its tie net {tie}")
+        scan_flops -= spares
         if scan_flops != covered[level]:
             missing = sorted(scan_flops - covered[level])[:5]
             raise ChainError(f"{level}: {len(scan_flops - covered[level])} scan flops on no chain, such as {missing}")

@@ -1,4 +1,4 @@
-include = ["signoff/pfr_part.limits.toml", "signoff/power/pfr_part_$load.toml"]
+include = ["signoff/pfr_part.design.toml", "signoff/pfr_part.limits.toml", "signoff/power/pfr_part_$load.toml"]
 design = "designs/pfr_part.json"
 
 # power and drop under the functional workload, over a shift frame (-D load=shift) or over the
@@ -11,53 +11,6 @@ synth = "build/pfr_part/synth.v"
 def = "build/pfr_part/final.def"
 gds = "build/pfr_part/final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/pfr_part_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pfr_part_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by the layout flow after the first global placement"
-
-# port budgets of the partition, derived from the top's floorplan
-[[timing.port]]
-name = ["rst", "rec_*", "list_*", "cfg_*", "stat_*", "scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.330]
-
-[[timing.port]]
-name = ["scan_en"]
-modes = ["shift"]
-input_ns = [0.0, 9.2]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = ["rst", "rec_*", "list_*", "cfg_*", "stat_*"]
-modes = ["shift"]
-input_ns = [0.0, 8.2]
-output_ns = [0.0, 8.2]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
 # views that chip integration keeps, committed under views/ and renewed by make update-views
 [[rebuilt]]
 committed = "views/pfr_part.lef"
@@ -66,3 +19,8 @@ built = "build/views/pfr_part.lef"
 [[rebuilt]]
 committed = "views/pfr_part.*.lib"
 built = "build/views/pfr_part.*.lib"
+
+# spare cells for metal-only changes, from the routed database
+[[rebuilt]]
+committed = "views/pfr_part.spares.txt"
+built = "build/views/pfr_part.spares.txt"

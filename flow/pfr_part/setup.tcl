@@ -40,6 +40,10 @@ set route_adjustments {M2-M3 0.3 M4-M6 0.2}
 # placement
 set place_density 0.62
 
+# spare cells, about 1% of the placed cell area
+set spare_pitch {25 25}
+set spare_min_row_length 20
+
 # clock tree, out of the 120 ps that the core clock may spread across the hierarchy
 set clock_skew 40
 set clock_root_buffer BUFx12f_ASAP7_75t_SL

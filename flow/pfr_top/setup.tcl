@@ -60,6 +60,10 @@ set route_adjustments {M2-M7 0.1}
 # placement, dense so that cells stay near their macros and pins in the few rows
 set place_density 0.80
 
+# spare cells, about 1% of the placed cell area
+set spare_pitch {70 70}
+set spare_min_row_length 20
+
 # clock tree, out of the 120 ps that the core clock may spread across the hierarchy
 set clock_skew 40
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
