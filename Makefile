@@ -7,7 +7,7 @@ TOP = $(BUILD)/pfr_top
 PART_SDC = constraints/pfr_part_flow.sdc constraints/pfr_part_common.sdc
 TOP_SDC = constraints/pfr_top_flow.sdc constraints/pfr_top_common.sdc
 TOP_SHIFT_SDC = constraints/pfr_top_shift.sdc constraints/pfr_top_common.sdc
-FLOW_COMMON = flow/kit.tcl flow/common.tcl flow/clock_tree.tcl flow/scan.tcl tools/pnr.mk $(PNR_HOOKS)
+FLOW_COMMON = flow/kit.tcl flow/common.tcl flow/clock_tree.tcl flow/scan.tcl flow/spares.tcl tools/pnr.mk $(PNR_HOOKS)
 PART_VIEWS = $(PART)/pfr_part.lef $(PART)/pfr_part.SS.lib $(PART)/pfr_part.TT.lib $(PART)/pfr_part.FF.lib
 
 .PHONY: all synth floorplan place clock route eco final gds check-floorplan clean FORCE
@@ -112,7 +112,7 @@ $(1)/eco.odb: $(1)/eco.sum
 $(1)/final.sum: $(1)/eco.odb $(2) $(FLOW_COMMON) flow/stage_final.tcl flow/stage_report.tcl flow/$(3)/setup.tcl FORCE
 	$$(inputs_sum)
 
-$(1)/final.odb $(1)/final.def $(1)/final.v &: $(1)/final.sum
+$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/spares.txt &: $(1)/final.sum
 	$$(call session,$(1),$(2),final,SS,eco,final,final)
 	$$(call session,$(1),$(2),report,SS,final,,final_reportSS)
 	$$(call session,$(1),$(2),report,FF,final,,final_reportFF)
@@ -221,4 +221,6 @@ include ci.mk
 include signoff.mk
 include scripts/pictures.mk
 include scripts/test_views.mk
+include scripts/spare_reach.mk
+include eco.mk
 include tests/formal/formal.mk
