@@ -133,6 +133,14 @@ $(STEPS)/bump-sources.status: $(STEPS)/floorplan-check.status
 $(STEPS)/equivalence.status: $(STEPS)/bump-sources.status
 	$(call step,equivalence,$(MAKE) --no-print-directory equivalence)
 
+$(STEPS)/spare-reach.status: $(STEPS)/equivalence.status $(STEPS)/views-part.status $(STEPS)/views-top.status
+	$(call step,spare-reach,$(MAKE) --no-print-directory spare-reach-test \
+	  && $(MAKE) --no-print-directory spare-reach LEVEL=pfr_part SPARE_REACH_VIEW=$(VIEWS)/pfr_part.spares.txt \
+	  && $(MAKE) --no-print-directory spare-reach LEVEL=pfr_top SPARE_REACH_VIEW=$(VIEWS)/pfr_top.spares.txt)
+
+$(STEPS)/eco-rehearsal.status: $(STEPS)/spare-reach.status
+	$(call step,eco-rehearsal,$(MAKE) --no-print-directory eco-rehearsal)
+
 # pictures and the hand-off set, from the runs above
 $(STEPS)/pictures.status: $(STEPS)/signoff-part.status $(STEPS)/signoff-top.status $(STEPS)/shift_slot_pfr_part.status \
     $(STEPS)/top-shift-g3.status
