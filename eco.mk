@@ -19,12 +19,15 @@ endef
 
 # (change, level, flow constraints, synthesis of the copy, level's design file, macro LEF and GDS)
 define metal_eco
-$(ECO_BUILD)/$(1)/rtl.stamp: eco/$(1)/rtl.patch $(sort $(wildcard rtl/*/*.sv)) $(5)
-	rm -rf $(ECO_BUILD)/$(1)/rtl
+# The reference model describes the frozen design, so a change that the bench sees comes with
+# a patch of the model, applied to the same copy.
+$(ECO_BUILD)/$(1)/rtl.stamp: eco/$(1)/rtl.patch $(wildcard eco/$(1)/model.patch) $(sort $(wildcard rtl/*/*.sv tb/*.sv)) $(5)
+	rm -rf $(ECO_BUILD)/$(1)/rtl $(ECO_BUILD)/$(1)/tb
 	mkdir -p $(ECO_BUILD)/$(1)
-	cp -r rtl $(ECO_BUILD)/$(1)/rtl
-	patch -p1 -d $(ECO_BUILD)/$(1) < eco/$(1)/rtl.patch
-	sed 's|"rtl/|"$(ECO_BUILD)/$(1)/rtl/|' $(5) > $(ECO_BUILD)/$(1)/design.json
+	cp -r rtl tb $(ECO_BUILD)/$(1)
+	patch -p1 --fuzz=0 --batch -d $(ECO_BUILD)/$(1) < eco/$(1)/rtl.patch
+	$(if $(wildcard eco/$(1)/model.patch),patch -p1 --fuzz=0 --batch -d $(ECO_BUILD)/$(1) < eco/$(1)/model.patch)
+	sed 's|"rtl/|"$(ECO_BUILD)/$(1)/rtl/|; s|"tb/|"$(ECO_BUILD)/$(1)/tb/|' $(5) > $(ECO_BUILD)/$(1)/design.json
 	touch $$@
 
 $(ECO_BUILD)/$(1)/synth.v: $(ECO_BUILD)/$(1)/rtl.stamp tools/synth.tcl $(3)

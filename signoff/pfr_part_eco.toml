@@ -8,6 +8,7 @@ def = "build/eco/pfr_part_rank/final.def"
 gds = "build/eco/pfr_part_rank/final.gds"
 
 [frozen]
-start = "build/pfr_part/final.odb"
+# the routed base as DEF, since sign-off reads an older database schema than the router writes
+start = "build/pfr_part/final.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "a metal-only change takes spare cells of the routed base and changes wires alone"

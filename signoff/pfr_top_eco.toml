@@ -9,6 +9,7 @@ def = "build/eco/pfr_top_window/final.def"
 gds = "build/eco/pfr_top_window/final.gds"
 
 [frozen]
-start = "build/pfr_top/final.odb"
+# the routed base as DEF, since sign-off reads an older database schema than the router writes
+start = "build/pfr_top/final.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "a metal-only change takes spare cells of the routed base and changes wires alone"
