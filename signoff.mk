@@ -134,7 +134,7 @@ $(STEPS)/equivalence.status: $(STEPS)/bump-sources.status
 	$(call step,equivalence,$(MAKE) --no-print-directory equivalence)
 
 $(STEPS)/spare-reach.status: $(STEPS)/equivalence.status $(STEPS)/views-part.status $(STEPS)/views-top.status
-	$(call step,spare-reach,$(MAKE) --no-print-directory spare-reach-test \
+	$(call step,spare-reach,$(MAKE) --no-print-directory spare-reach-test spare-check-test \
 	  && $(MAKE) --no-print-directory spare-reach LEVEL=pfr_part SPARE_REACH_VIEW=$(VIEWS)/pfr_part.spares.txt \
 	  && $(MAKE) --no-print-directory spare-reach LEVEL=pfr_top SPARE_REACH_VIEW=$(VIEWS)/pfr_top.spares.txt)
 

@@ -71,3 +71,16 @@ spare-reach-test:
 	$(call spare_reach_must_fail,bad_line,$(SPARE_REACH_TEST)/bad_line.spares.txt $(SPARE_REACH_TEST)/hand.def,bad coordinate)
 
 	$(call spare_reach_must_fail,tight_bound,$(SPARE_REACH_TEST)/hand.spares.txt $(SPARE_REACH_TEST)/hand.def --max-um 3.2995,beyond the bound)
+
+# The saved-stage check of the spares must refuse a lost, resized or used spare on the partition's
+# routed database, and accept it unaltered.
+.PHONY: spare-check-test
+
+spare-check-test: $(BUILD)/pfr_part/final.odb
+	@for case in none lost resized used; do \
+	  ( cd $(BUILD)/pfr_part && PROJECT_ROOT=$(CURDIR) BLOCK=pfr_part CASE=$$case NETLIST=none SDC=none \
+	    PARTITION_DIR=$(CURDIR)/$(BUILD)/pfr_part $(PNR_RUN) $(CURDIR)/scripts/spare_check_test.tcl ) \
+	    > $(BUILD)/pfr_part/spare_check_$$case.log 2>&1 \
+	    || { tail -5 $(BUILD)/pfr_part/spare_check_$$case.log; echo "FAIL spare-check-test: case $$case"; exit 1; }; \
+	  grep '^case ' $(BUILD)/pfr_part/spare_check_$$case.log; \
+	done
