@@ -623,12 +623,21 @@ if {$stage eq "place"} {
     result [expr {[llength $broken] == 0}] "chains traced through the netlist ([llength $broken] broken: [lrange $broken 0 2])"
     result [expr {[dict size $roots] == 1}] "one clock root for the group's chains ([dict keys $roots])"
 
+    # spare flops stay off the chains while their clock is tied low
     set missing {}
     set repeated {}
     set plain {}
+    set spare_flops 0
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
       set name [$inst getName]
+      if {[string match SDF* $master] && [regexp {^spare_\d+_flop$} $name]} {
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net ne "NULL" && [$clock_net getName] eq [regsub {flop$} $name low]} {
+          incr spare_flops
+          continue
+        }
+      }
       if {[string match SDF* $master]} {
         if {![dict exists $listed $name]} {
           lappend missing $name
@@ -648,7 +657,7 @@ if {$stage eq "place"} {
       }
     }
     result [expr {[llength $missing] == 0 && [llength $repeated] == 0}] \
-      "every scan flop in exactly one chain ([llength $missing] missing, [llength $repeated] repeated)"
+      "every scan flop in exactly one chain ([llength $missing] missing, [llength $repeated] repeated, $spare_flops spare flops tied off)"
     result [expr {[llength $plain] == 0}] \
       "plain flops only where the settings keep them out ([llength $plain] others: [lrange $plain 0 4])"
   }
