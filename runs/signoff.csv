@@ -19,18 +19,18 @@ pfr_part,bench_shift_to_ns_g1,13249.5
 pfr_part,bench_shift_to_ns_g2,13251.5
 pfr_part,bench_shift_to_ns_g3,13253.5
 pfr_part,bench_shift_to_ns_g4,13255.5
-pfr_part,cell_area_um2,8888.64
+pfr_part,cell_area_um2,9016.97
 pfr_part,core_area_um2,30053.3
 pfr_part,die_area_um2,30053.3
 pfr_part,excepted_endpoints,0
 pfr_part,exceptions,1
-pfr_part,hold_slack_ns,0.009414
+pfr_part,hold_slack_ns,0.009475
 pfr_part,period_ns,0.741
-pfr_part,power_mw,132.128
-pfr_part,setup_slack_ns,0.016538
+pfr_part,power_mw,132.704
+pfr_part,setup_slack_ns,0.015634
 pfr_part,synth_cells,49096
 pfr_part,timed_endpoints,53713
-pfr_part,wire_length_um,562696
+pfr_part,wire_length_um,577897
 pfr_top,bench_counter_banks,16
 pfr_top,bench_cycles,2682
 pfr_top,bench_list_interval_cycles,16
@@ -51,18 +51,18 @@ pfr_top,bench_shift_to_ns_g1,13249.5
 pfr_top,bench_shift_to_ns_g2,13251.5
 pfr_top,bench_shift_to_ns_g3,13253.5
 pfr_top,bench_shift_to_ns_g4,13255.5
-pfr_top,cell_area_um2,2739.74
+pfr_top,cell_area_um2,2808.08
 pfr_top,core_area_um2,151739
 pfr_top,die_area_um2,155127
 pfr_top,excepted_endpoints,16
 pfr_top,exceptions,18
-pfr_top,hold_slack_ns,0.008548
+pfr_top,hold_slack_ns,0.007268
 pfr_top,list_interval_by_banks,256
 pfr_top,max_delays_ns,0.741
 pfr_top,multicycles,9
 pfr_top,period_ns,0.741
-pfr_top,power_mw,570.153
-pfr_top,setup_slack_ns,0.025863
+pfr_top,power_mw,572.561
+pfr_top,setup_slack_ns,0.045185
 pfr_top,synth_cells,12453
 pfr_top,timed_endpoints,20920
-pfr_top,wire_length_um,254774
+pfr_top,wire_length_um,251170
