@@ -32,6 +32,19 @@ pictures:
 	mkdir -p $(PICTURES)
 	$(call layout_picture,$(PICTURE_PART_DEF),,pfr_part_layout.png 1000,pfr_part_layout)
 	$(call layout_picture,$(PICTURE_TOP_DEF),$(PICTURE_PART_LEF),pfr_top_layout.png 1000 pfr_top_small.png 400,pfr_top_layout)
+	$(MAKE) --no-print-directory spare-maps
+
+# spare clusters over the rows, from the built spare views
+PICTURE_VIEWS ?= $(BUILD)/views
+
+.PHONY: spare-maps
+
+spare-maps:
+	mkdir -p $(PICTURES)
+	$(PICTURE_PYTHON) scripts/spare_map.py $(PICTURE_VIEWS)/pfr_part.spares.txt $(PICTURE_PART_DEF) \
+	  $(PICTURES)/pfr_part_spares.png --title pfr_part
+	$(PICTURE_PYTHON) scripts/spare_map.py $(PICTURE_VIEWS)/pfr_top.spares.txt $(PICTURE_TOP_DEF) \
+	  $(PICTURES)/pfr_top_spares.png --title pfr_top
 
 # (run, net, level, mode for the title, picture); each map adds its figures to ir_maps.txt
 define ir_map
