@@ -503,3 +503,91 @@ macros. A record of each row sits beside this table.
      - 0
      - n/a
      - ``signoff_clean.rst``
+   * - spares-flow-1
+     - 3e07bb2
+     - both
+     - both levels to GDS with spare cells (650 in the partition, 221 at the top), flow figures
+     - +10.7, +41.4
+     - 0
+     - +9.4, +8.2 (FF)
+     - 0
+     - 0
+     - see record
+     - ``spares.rst``
+   * - record-part-1
+     - 3e07bb2
+     - pfr_part
+     - whole sign-off run with ``--record`` on the base with spares, SIGNOFF PASS
+     - +15.6
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - see record
+     - ``spares.rst``
+   * - record-top-1
+     - 3e07bb2
+     - pfr_top
+     - whole sign-off run with ``--record`` on the base with spares, SIGNOFF PASS
+     - +45.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - see record
+     - ``spares.rst``
+   * - eco-part-1
+     - 085e8f6
+     - pfr_part
+     - metal-only rehearsal, ``--only logic,timing,layout,decks``: SIGNOFF FAIL (frozen could not read the base database; power and drop stopped on the frozen bench model)
+     - +15.6
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``eco_rehearsal.rst``
+   * - eco-top-1
+     - e15739f
+     - pfr_top
+     - metal-only rehearsal, ``--only logic,timing,layout,decks``: SIGNOFF PARTIAL, 22 passed, 0 failed; nothing added, removed, moved or resized, 5 nets rerouted
+     - +45.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``eco_rehearsal.rst``
+   * - eco-part-2
+     - 644a762
+     - pfr_part
+     - metal-only rehearsal, ``--only logic,timing,layout,decks``, with the model patch and the DEF start: SIGNOFF PARTIAL, 22 passed, 0 failed; nothing added, removed, moved or resized, 9 nets rerouted
+     - +15.6
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``eco_rehearsal.rst``
+   * - signoff-clean-6
+     - 644a762
+     - both
+     - ``make signoff``, whole sign-off with the record compared, SIGNOFF PASS at both levels
+     - +15.6, +45.2
+     - 0
+     - +9.5, +7.3 (FF)
+     - 0
+     - 0
+     - see record
+     - ``signoff_clean.rst``
+   * - signoff-clean-6 release
+     - 644a762
+     - both
+     - ``--release`` at each level, SIGNOFF PASS at both levels
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - n/a
+     - ``signoff_clean.rst``

@@ -306,3 +306,68 @@ partition's shift drop map in ``pictures/`` is drawn from the slot run by
 ``make ir-maps`` at commit 2ef0d24 on the build of signoff-clean-5, after
 the run, and the top's map of slot 3 from that run's pictures step.
 
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to both bases and a metal-only ECO stage
+(``spares.rst``, ``eco_rehearsal.rst``). The whole runs record-part-1 and
+record-top-1 wrote ``runs/signoff.csv`` on the new layouts with ``--record``
+(both SIGNOFF PASS), and signoff-clean-6 then ran on a fresh clone of commit
+644a762 with an empty build, ``make signoff SIGNOFF_RELEASE=1``, without
+``--record``, so that its record checks compared (34 items in the
+partition, 37 at the top, all within 2%). It took 1 h 45 min, from 06:12 to
+07:57, and rebuilt both GDS files byte for byte as the working build that
+the record runs and the rehearsals used (partition ``c6973f21``, top
+``01e71a9f``). From ``build/signoff_clean/summary.txt``, without the
+variants' check lists and the cross-check's lines::
+
+    PASS flow-part                    169 s
+    PASS views-part                   1 s
+    PASS flow-top                     343 s
+    PASS views-top                    4 s
+    PASS signoff-part                 1635 s
+                                      SIGNOFF PASS pfr_part: 30 passed; not applicable: frozen, antenna, levels, faults
+                                      func setup +0.0156 ns at SS, shift setup +0.0741 ns at SS, hold +0.0095 ns, 132.70 mW, drop 0.306%, die 30053 um2
+    PASS part-shift                   1095 s
+                                      15.44 mW, drop 0.031%
+    PASS shift_slot_pfr_part          1004 s
+                                      67.96 mW, drop 0.149%
+    PASS shift_slot_load              0 s
+    PASS flow-results                 0 s
+    PASS xprop-netlist                2 s
+    PASS shift-sim                    15 s
+    PASS flat-timing                  545 s
+    PASS shift-hold                   609 s
+    PASS targets                      1 s
+    PASS floorplan-check              2 s
+    PASS bump-sources                 1 s
+    PASS equivalence                  20 s
+    PASS spare-reach                  6 s
+    PASS eco-rehearsal                143 s
+    PASS signoff-top                  1539 s
+                                      SIGNOFF PASS pfr_top: 31 passed; not applicable: frozen, antenna, faults
+                                      func setup +0.0452 ns at SS, shift setup +0.0653 ns at SS, hold +0.0073 ns, 572.56 mW, drop 1.679%, die 155127 um2
+    PASS top-shift-g0                 432 s
+                                      270.88 mW, drop 0.687%
+    PASS top-shift-g1                 450 s
+                                      270.88 mW, drop 0.687%
+    PASS top-shift-g2                 420 s
+                                      270.88 mW, drop 0.687%
+    PASS top-shift-g3                 426 s
+                                      270.88 mW, drop 0.687%
+    PASS top-shift-g4                 445 s
+                                      28.29 mW, drop 0.570%
+    PASS pictures                     36 s
+    PASS views                        2 s
+    PASS release-part                 2296 s
+                                      SIGNOFF PASS pfr_part: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS release-top                  1538 s
+                                      SIGNOFF PASS pfr_top: 31 passed; not applicable: frozen, antenna, faults
+    signoff: 29 passed, 0 failed, 0 open in signoff/pending
+
+The shift-slot cross-check printed "slot run: 67.96 mW, drop 0.149% over
+2 ns" and accepted the top's slot files at 67.55 mW a partition ("-0.6% from
+the slot run"). The spare maps in ``runs/pictures`` were drawn after the run
+from its build by ``make spare-maps`` (commit eebc3a3), which the run's
+commit did not yet have.
+
