@@ -181,4 +181,4 @@ Second review
        that slot's activity, and the worst result is held to the limit.
      - shift variant of the top's sign-off configuration, one a group
        (``-D load=shift -D group=N``)
-     - passes in all five slots (at most 0.69%, signoff-clean-5)
+     - passes in all five slots (at most 0.69%, signoff-clean-6)

@@ -258,7 +258,7 @@ of the section Sign-off figures.
 
 The top's worst ``VDD`` drop sits at the odd list store macro in the
 south-east corner, and its worst ``VSS`` drop at a clock buffer in the west
-band (signoff-clean-5). The north-east corner under the keep-out, which has no
+band (signoff-clean-6). The north-east corner under the keep-out, which has no
 bump overhead, is not the worst point.
 
 Clocks
@@ -458,6 +458,105 @@ the sampled enable has risen again. Capture runs
 on the core clock through the functional clock paths, so it is timed by the
 functional mode.
 
+Metal-only changes
+------------------
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for a fix after tape-out that changes only
+wires. They stand in clusters of 13 kinds (``INVx1``, ``INVx4``,
+``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``AOI22x1``,
+``OAI21x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1`` as the 2-to-1 multiplexer,
+``SDFHx1``), all RVT, with one ``TIELOx1`` that holds every spare input low,
+the flip-flop's clock too. Their outputs are open. Names follow
+``spare_NN_KIND``, the tie cell is ``spare_NN_tie`` and its net
+``spare_NN_low``. ``views/pfr_part.spares.txt`` and
+``views/pfr_top.spares.txt`` list every spare with its master and
+lower-left corner in um, written from the routed database by the final
+stage, and the rebuilt check holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Spare cells
+     - Spare area
+     - Farthest site from a spare of each kind
+   * - ``pfr_part``
+     - 25 um
+     - 50
+     - 650
+     - 83.83 um2
+     - 25.1 to 28.6 um
+   * - ``pfr_top``
+     - 70 um
+     - 17
+     - 221
+     - 28.50 um2
+     - 53.2 to 57.1 um
+
+Distances are Manhattan, from the lower-left corner of each row site to that
+of the nearest spare of the kind, as ``scripts/spare_reach.py`` measures them
+on the routed DEF.
+
+Change lists
+~~~~~~~~~~~~
+
+A metal-only change is made by ``flow/stage_metal_eco.tcl`` on a copy of the
+level's routed database (``build/LEVEL/final.odb``). Its change list has one
+change a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Effect
+   * - ``use SPARE``
+     - the spare takes a function; it must be free in the base
+   * - ``net NAME``
+     - a new net
+   * - ``connect INST PIN NET``
+     - the pin leaves its net for ``NET``
+   * - ``disconnect INST PIN``
+     - the pin is left open
+
+Any line that would add, remove, move or resize a cell is refused, as are a
+spare that is in use, taken twice or connected without a ``use`` line. The
+stage destroys the wiring of every net that a change touched, routes those
+nets incrementally and detail-routes them, then checks that every cell keeps
+its master, place and orientation, and writes ``final.odb``, ``final.def``,
+``final.v``, ``final.sdc`` and, through the GDS merge, ``final.gds`` in
+``build/eco/NAME``. The base carries no metal fill, since the kit gives no
+fill rules and its deck checks no density, so there is no fill to restore;
+filler and decap cells stay where they are.
+
+Running a change
+~~~~~~~~~~~~~~~~
+
+A change ``NAME`` is kept under ``eco/NAME`` as the RTL patch
+(``rtl.patch``), the change list (``changes.txt``) and a directed test
+(``test.sv``), and is entered in ``ECO_CHANGES`` and the ``metal_eco`` calls
+of ``eco.mk``. ``make eco-build-NAME`` applies the patch to a copy of the
+RTL, synthesizes the copy for sign-off's equivalence, and runs the stage on
+the built base. The directed test must fail on the base's netlist and pass on
+the patched RTL and on the variant's netlist. The variant is signed off with
+a configuration of its own, such as ``signoff/pfr_top_eco.toml``, that
+includes the level's locked limits and design settings and sets
+``[frozen]`` with the base's routed database as ``start`` and
+``keep = ["base_layers", "pins", "outline"]``. ``make eco-signoff-NAME``
+runs its logic, timing, layout and decks checks, and the frozen check's
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` must
+all be 0. A change in the partition changes its views, so the top is then
+timed again on the new views and its GDS merged again.
+
+``make eco-rehearsal`` rebuilds the two rehearsals, which are never shipped:
+the window register's reset value at the top (``eco/pfr_top_window``) and the
+ranker's last read of the window in the partition (``eco/pfr_part_rank``).
+Their records are in ``runs/eco_rehearsal.rst``.
+
 Timing models
 -------------
 
@@ -525,13 +624,12 @@ under the workload. The following figures are therefore estimates.
   top's paths through the list store and the feedback queue.
 * All power and drop figures at both levels, through the macros' 3 mW.
 * Every top figure at a partition pin, which rests on the partition's
-  Liberty view. These include the top's worst functional setup path (into
-  ``u_part2``'s scan input) and its worst shift setup path (into
+  Liberty view. These include the top's worst shift setup path (into
   ``u_part0``'s ``scan_en``).
 * The top's power and drop, which take each partition at one stated figure:
-  132.13 mW under the workload (the partition's own sign-off power), 67.55 mW
-  in shift slots 0 to 3 (the partition's slot run) and its leakage of
-  2.21 mW in slot 4.
+  132.70 mW under the workload (the partition's own sign-off power), 67.55 mW
+  in shift slots 0 to 3 (the slot run of release 1.0.1, 0.6% under the
+  67.96 mW of release 1.1's) and its leakage of 2.21 mW in slot 4.
 * The partition's shift drop over its slot, which is taken in a power mode
   whose clock pulses every 2 ns (``runs/shift_slot.rst``).
 
@@ -541,7 +639,7 @@ Sign-off figures
 ----------------
 
 The figures below come from one clean run of ``make signoff`` from an empty
-build, signoff-clean-5 at commit 44ff9f3 (release 1.0.1): its whole
+build, signoff-clean-6 at commit 644a762 (release 1.1): its whole
 sign-off runs of both levels, its power variants and its flat timing.
 
 .. list-table::
@@ -555,144 +653,151 @@ sign-off runs of both levels, its power variants and its flat timing.
    * - Partition die area
      - 30,054 um2
      - 30,053.3 um2
-     - signoff-clean-5
+     - signoff-clean-6
      - measured
    * - Top die area
      - 155,130 um2
      - 155,127.3 um2
-     - signoff-clean-5
+     - signoff-clean-6
      - measured
    * - Partition, functional setup at SS
      - 0
-     - +16.5 ps, bank 11's read data into its port register
-     - signoff-clean-5
+     - +15.6 ps, bank 11's read data into its port register
+     - signoff-clean-6
      - estimate (macro)
    * - Partition, shift setup at SS
      - 0
-     - +79.9 ps, ``scan_en`` into a bank queue's clock gate
-     - signoff-clean-5
+     - +74.1 ps, ``scan_en`` into a bank queue's clock gate
+     - signoff-clean-6
      - measured
    * - Partition, hold at FF, both modes
      - 0
-     - +9.4 ps
-     - signoff-clean-5
+     - +9.5 ps
+     - signoff-clean-6
      - measured
    * - Partition, clock pin slew at TT
      - 60 ps
-     - 35.6 ps
-     - signoff-clean-5
+     - 31.0 ps
+     - signoff-clean-6
      - measured
    * - Partition, mean clock arrival at SS, from ``clk``
      -
-     - 209.3 ps
-     - signoff-clean-5
+     - 204.1 ps
+     - signoff-clean-6
      - measured
    * - Top, functional setup at SS
      - 0
-     - +25.9 ps, ``scan_in[23]`` into ``u_part2/scan_in[7]``
-     - signoff-clean-5
+     - +45.2 ps, ``rec_data[0]`` into lane 0
+     - signoff-clean-6
      - estimate (abstract)
    * - Top, shift setup at SS
      - 0
-     - +73.1 ps, sampled scan enable into ``u_part0/scan_en``
-     - signoff-clean-5
+     - +65.3 ps, sampled scan enable into ``u_part0/scan_en``
+     - signoff-clean-6
      - estimate (abstract)
-   * - Top, hold at FF, both modes
+   * - Top, hold at FF
      - 0
-     - +8.5 ps
-     - signoff-clean-5
+     - +11.7 ps functional, +7.3 ps shift (``scan_in[23]`` into ``u_part2/scan_in[7]``)
+     - signoff-clean-6
      - measured
    * - Top, minimum period at each partition ``clk`` at SS
      - 0
-     - +8.9 ps
-     - signoff-clean-5
+     - +10.7 ps
+     - signoff-clean-6
      - estimate (abstract)
    * - Top, mean clock arrival at SS, from ``clk``
      -
-     - 402.5 ps (core), 404.6 ps (AXI)
-     - signoff-clean-5
+     - 361.8 ps (core), 375.9 ps (AXI)
+     - signoff-clean-6
      - measured
    * - Top, clock pin slew at TT
      - 60 ps
-     - 31.0 ps
-     - signoff-clean-5
+     - 34.0 ps
+     - signoff-clean-6
      - measured
    * - Flat timing, functional setup at SS and hold at FF
      - 0
-     - +9.4 ps, +3.5 ps
-     - signoff-clean-5
+     - +13.5 ps, +9.2 ps
+     - signoff-clean-6
      - estimate (macro)
    * - Core clock skew across the hierarchy, SS
      - 120 ps
-     - 101.2 ps
-     - signoff-clean-5
+     - 73.6 ps
+     - signoff-clean-6
      - measured
    * - Partition power under the workload, TT
      -
-     - 132.1 mW
-     - signoff-clean-5
+     - 132.7 mW
+     - signoff-clean-6
      - estimate (macro)
    * - Top power under the workload, TT
      -
-     - 570.2 mW, with the partitions
-     - signoff-clean-5
+     - 572.6 mW, with the partitions
+     - signoff-clean-6
      - estimate (abstract, macro)
    * - Partition drop, functional
      - 0.6%
-     - 0.385% VDD (2.70 mV), 0.419% VSS (2.93 mV)
-     - signoff-clean-5
+     - 0.265% VDD (1.86 mV), 0.306% VSS (2.14 mV)
+     - signoff-clean-6
      - estimate (macro)
    * - Top drop, functional
      - 1.8%
-     - 1.677% VDD (11.74 mV), 1.238% VSS (8.66 mV)
-     - signoff-clean-5
+     - 1.679% VDD (11.75 mV), 1.234% VSS (8.64 mV)
+     - signoff-clean-6
      - estimate (abstract, macro)
    * - Both levels, functional, sum of the above
      - 2.4% (3% at 1.25 times)
-     - 2.062% VDD and 1.656% VSS, 2.58% and 2.07% at 1.25 times
-     - signoff-clean-5
+     - 1.944% VDD and 1.540% VSS, 2.43% and 1.93% at 1.25 times
+     - signoff-clean-6
      - estimate
    * - Top drop, shift slots 0 to 3
      - 1.8%
-     - 0.687% VDD, 0.617% VSS (270.87 mW)
-     - signoff-clean-5
+     - 0.687% VDD, 0.617% VSS (270.88 mW)
+     - signoff-clean-6
      - estimate (abstract)
    * - Top drop, shift slot 4
      - 1.8%
-     - 0.586% VDD, 0.435% VSS (28.18 mW)
-     - signoff-clean-5
+     - 0.570% VDD, 0.454% VSS (28.29 mW)
+     - signoff-clean-6
      - estimate (abstract, macro)
    * - Partition drop, over a shift frame
      - 0.6%
-     - 0.035% (15.35 mW)
-     - signoff-clean-5
+     - 0.031% (15.44 mW)
+     - signoff-clean-6
      - estimate (macro)
    * - Partition drop, over its shift slot
      - 0.6%
-     - 0.157% VDD, 0.171% VSS (67.55 mW)
-     - signoff-clean-5
+     - 0.125% VDD, 0.149% VSS (67.96 mW)
+     - signoff-clean-6
      - estimate (macro)
    * - Staggered shift simulation on the final netlists
      - no mismatch
      - 66,124 scan outputs over 3,881 shifts a group
-     - signoff-clean-5
+     - signoff-clean-6
+     - measured
+   * - Spare reach, farthest row site from a spare of each kind
+     - 30 um, 60 um (own bounds)
+     - 28.6 um partition, 57.1 um top
+     - signoff-clean-6
      - measured
 
 Signed off and open
 ~~~~~~~~~~~~~~~~~~~
 
-Both levels are signed off by the clean run signoff-clean-5: SIGNOFF PASS
-for the partition (29 checks passed) and for the top (30 checks passed,
+Both levels are signed off by the clean run signoff-clean-6: SIGNOFF PASS
+for the partition (30 checks passed) and for the top (31 checks passed,
 among them the levels check on the partition's passing run on the same
-GDS), the record check writing its figures in both, and SIGNOFF PASS under
-the release bars at both levels. The project's own checks of the same run
-passed: the targets, the staggered shift simulation, the four-state reset
-check, flat timing, the shift-mode hold report and the equivalence of both
-final netlists with the RTL. The committed views (``views/``) are held by
-the rebuilt check in both runs.
+GDS), the record check comparing their figures with those that an earlier
+run of the same layouts wrote, and SIGNOFF PASS under the release bars at
+both levels. The project's own checks of the same run passed: the targets,
+the staggered shift simulation, the four-state reset check, flat timing,
+the shift-mode hold report, the equivalence of both final netlists with the
+RTL, the spare reach and check, and the metal-only rehearsals with their
+directed tests. The committed views (``views/``) are held by the rebuilt
+check in both runs.
 
 ``signoff/pending`` is empty. The partition's drop over its 2 ns shift slot
 is taken by sign-off in a power mode whose clock pulses every 2 ns
-(``runs/shift_slot.rst``), at 0.171% against 0.6%.
+(``runs/shift_slot.rst``), at 0.149% against 0.6%.
 The mutant survivors, four in the partition's control logic and three at the
 top, stay listed with their study in ``runs/mutant_survivors.rst``.

@@ -47,7 +47,8 @@ and the four partition instances aside), the synthesized cell counts of
 sign-off runs signoff-part-6 and signoff-top-9. Reaching the first estimates
 would take logic that serves no function, and a smaller design would need
 fewer banks, which halves the list rate. The plan therefore follows the
-synthesized size.
+synthesized size. The specification's cell limits follow it too, at twice the
+planned sizes: 98,200 for ``pfr_part`` and 25,000 for ``pfr_top``.
 
 .. list-table::
    :header-rows: 1
@@ -650,6 +651,77 @@ third of the drop's power and the top dropped 1.89% on VDD. The
 floorplan writes the bump centres to ``bumps.txt`` in the top's build
 folder, and ``scripts/bump_sources.py`` turns them into sign-off's source
 points along those straps under each pad.
+
+Spare cells
+-----------
+
+A fix found after tape-out should need new metal masks only, so both bases
+carry spare cells. A cluster holds one cell of each kind below and a
+``TIELOx1`` that holds every input low. The mix covers what a small logic fix
+takes: inversion and buffering at two strengths (the larger to drive a long
+wire to a distant load), the two-input and and-or gates from which any
+function of a few inputs is built, an XOR for a parity or compare bit, a
+multiplexer, and a scan flip-flop for a register that the fix adds. The kit
+has no multiplexer cell, so ``AO22x1`` stands in, with a spare inverter on its
+select. The flip-flop is ``SDFHx1``, the scan cell that the design's chains
+use, and it stays off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Area (um2)
+   * - Inverters
+     - ``INVx1``, ``INVx4``
+     - 0.044, 0.087
+   * - Buffers
+     - ``BUFx2``, ``BUFx4``
+     - 0.073, 0.102
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 0.087, 0.087
+   * - And-or-invert
+     - ``AOI21x1``, ``AOI22x1``
+     - 0.117, 0.146
+   * - Or-and-invert
+     - ``OAI21x1``, ``OAI22x1``
+     - 0.117, 0.146
+   * - XOR
+     - ``XOR2x1``
+     - 0.175
+   * - Multiplexer
+     - ``AO22x1``
+     - 0.131
+   * - Flip-flop
+     - ``SDFHx1``
+     - 0.365
+
+A cluster's 13 spares take 1.68 um2, 1.72 um2 with the tie cell. About 1% of the
+placed standard-cell area (8,889 um2 in the partition and 2,740 um2 at the
+top, taps, fill and decap aside, in run signoff-clean-5) gives about 50
+clusters in the partition and 16 at the top. The clusters stand on a regular
+grid of square tiles over the core, one in each tile with at least 20 um of
+row, at the row point nearest the tile's centre. A 25 um grid gives 50
+clusters in the partition (650 spares, 83.83 um2, 0.94%), which cover the
+banks' channels, the merge and the ranker alike. A 70 um grid gives 17 at the
+top (221 spares, 28.50 um2, 1.04%), over the west band and the channels that
+hold the lanes and dispatch, the east band with the feedback builder and list
+store, the south region with steering and the north region with the
+register file and the clock and test unit.
+
+The farthest row site from a spare of any kind is 28.6 um in the partition
+and 57.1 um at the top, Manhattan, as ``scripts/spare_reach.py`` measures
+them on the routed DEF. ``make signoff`` holds them to 30 um and 60 um.
+
+Spares are created after the timing-driven global placement and legalized
+with the design. The gates and tie cells carry ``dont_touch``, so that no
+repair sizes, buffers or removes them. The flip-flops stay free, since the
+tree builder stops at a ``dont_touch`` flip-flop, and their clock pin is tied
+low like their other inputs, so no spare hangs on a clock, scan or reset
+net. Every stage checks, as it saves its database, that each planned spare
+is present with its master, its inputs on its tie net and its output open,
+and stops on a lost spare.
 
 Resets
 ------
