@@ -23,14 +23,63 @@ routing, the ECO stage and fill leave them in place.
      - 650
      - 83.83
      - 50
-     - 28.6 um (flop), 25.1 um (nand2)
+     - 25.1 to 28.6 um by kind
    * - ``pfr_top``
      - 70 um
      - 17
      - 221
      - 28.50
      - 17
-     - 57.1 um (inv_small), 53.2 um (mux2)
+     - 53.2 to 57.1 um by kind
+
+The farthest row site from the nearest spare of each kind, in um, as the
+spare step of signoff-clean-6 measured it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``pfr_part``
+     - ``pfr_top``
+   * - ``aoi21``
+     - 26.0
+     - 55.3
+   * - ``aoi22``
+     - 26.1
+     - 54.9
+   * - ``buf_large``
+     - 25.8
+     - 56.3
+   * - ``buf_small``
+     - 26.0
+     - 56.6
+   * - ``flop``
+     - 28.6
+     - 53.7
+   * - ``inv_large``
+     - 26.4
+     - 56.9
+   * - ``inv_small``
+     - 26.7
+     - 57.1
+   * - ``mux2``
+     - 28.4
+     - 53.2
+   * - ``nand2``
+     - 25.1
+     - 55.9
+   * - ``nor2``
+     - 25.4
+     - 55.6
+   * - ``oai21``
+     - 26.7
+     - 54.3
+   * - ``oai22``
+     - 27.2
+     - 53.9
+   * - ``xor2``
+     - 28.2
+     - 53.4
 
 Each saved stage of spares-flow-1 printed "spares: 650 present, 0 in use"
 (221 at the top), the final stage too. The spare maps are
