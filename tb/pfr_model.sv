@@ -10,6 +10,7 @@ package pfr_model_pkg;
   localparam int WINDOW_CYCLES = 256 / NUM_BANKS;
   localparam int PASS_WINDOWS = 128;
   localparam int COUNT_LIMIT = 65535;
+  localparam int STATE_LIMIT = 256;
 
   // edge of the ranker's first read of the bank pair holding a path, from the window's first read edge
   function automatic int pair_offset(int path);
@@ -77,27 +78,69 @@ package pfr_model_pkg;
 
   endclass
 
+  class pfr_counts;
+
+    int marked [PATHS];
+    int total [PATHS];
+    record_t deferred [$];
+    bit [31:0] counted;
+
+    function new();
+      for (int path = 0; path < PATHS; path++) begin
+        marked[path] = 0;
+        total[path] = 0;
+      end
+      counted = '0;
+    endfunction
+
+    function pfr_counts copy();
+      pfr_counts other;
+      other = new();
+      other.marked = marked;
+      other.total = total;
+      other.deferred = deferred;
+      other.counted = counted;
+      return other;
+    endfunction
+
+    function bit same(pfr_counts other);
+      for (int path = 0; path < PATHS; path++) begin
+        if (marked[path] != other.marked[path] || total[path] != other.total[path])
+          return 0;
+      end
+      return 1;
+    endfunction
+
+  endclass
+
   class pfr_counter_model;
 
-    int marked [LEAVES][PATHS];
-    int total [LEAVES][PATHS];
+    // Every leaf holds one set of counts, or several where records near a window boundary may
+    // have been counted in either of two rankings. The lists that the block sends decide between them.
+    pfr_counts states [LEAVES][$];
     record_t pending [LEAVES][$];
     bit inexact [LEAVES];
     bit overflow_seen [PARTITIONS];
     int halving_counter;
     int sequence_number;
     int ambiguous_records;
+    int boundary_cycles;
+    int boundary_records;
+    int late_records;
+    int longest_lead;
+    int most_states;
 
     function new();
+      boundary_cycles = 0;
       clear(0);
     endfunction
 
     function void clear(int passes);
+      pfr_counts empty;
       for (int leaf = 0; leaf < LEAVES; leaf++) begin
-        for (int path = 0; path < PATHS; path++) begin
-          marked[leaf][path] = 0;
-          total[leaf][path] = 0;
-        end
+        empty = new();
+        states[leaf].delete();
+        states[leaf].push_back(empty);
         pending[leaf].delete();
         inexact[leaf] = 0;
       end
@@ -106,6 +149,10 @@ package pfr_model_pkg;
       halving_counter = passes;
       sequence_number = 0;
       ambiguous_records = 0;
+      boundary_records = 0;
+      late_records = 0;
+      longest_lead = 0;
+      most_states = 1;
     endfunction
 
     function void add_record(int leaf, int path, bit mark, longint presented);
@@ -116,18 +163,23 @@ package pfr_model_pkg;
       pending[leaf].push_back(item);
     endfunction
 
-    function void apply(int leaf, int path, int marked_increment, int total_increment);
+    function void apply_to(pfr_counts counts, int leaf, int path, int marked_increment, int total_increment);
       // records are applied one at a time, which matches a merged update unless it overflows
-      if (total[leaf][path] + total_increment > COUNT_LIMIT - LIST_ENTRIES)
+      if (counts.total[path] + total_increment > COUNT_LIMIT - LIST_ENTRIES)
         inexact[leaf] = 1;
-      if (total[leaf][path] + total_increment > COUNT_LIMIT) begin
-        marked[leaf][path] = (marked[leaf][path] + marked_increment) / 2;
-        total[leaf][path] = (total[leaf][path] + total_increment) / 2;
+      if (counts.total[path] + total_increment > COUNT_LIMIT) begin
+        counts.marked[path] = (counts.marked[path] + marked_increment) / 2;
+        counts.total[path] = (counts.total[path] + total_increment) / 2;
         overflow_seen[leaf / LOCAL_SOURCES] = 1;
       end else begin
-        marked[leaf][path] = marked[leaf][path] + marked_increment;
-        total[leaf][path] = total[leaf][path] + total_increment;
+        counts.marked[path] = counts.marked[path] + marked_increment;
+        counts.total[path] = counts.total[path] + total_increment;
       end
+    endfunction
+
+    function void apply(int leaf, int path, int marked_increment, int total_increment);
+      for (int index = 0; index < states[leaf].size(); index++)
+        apply_to(states[leaf][index], leaf, path, marked_increment, total_increment);
     endfunction
 
     // the counter reloads at the end of a pass in which it was 0 and counts down otherwise
@@ -142,18 +194,25 @@ package pfr_model_pkg;
       return halving_counter == 0;
     endfunction
 
-    // a record is counted in a ranking when it was presented at least 10 cycles before the
+    // A record is counted in a ranking when it was presented at least 10 cycles before the
     // first read edge of its bank pair. Where the window start is known only as a range, a record
-    // inside the range of doubt makes the leaf inexact and is applied before the ranking.
-    function void settle(int leaf, longint start_min, longint start_max);
+    // inside the range of doubt makes the leaf inexact and is applied before the ranking. With
+    // boundary_cycles set, bank queues may hold an update that long, so a record presented in the
+    // last boundary_cycles cycles before the limit may be counted in this ranking or the next.
+    function void settle(int leaf, longint start_min, longint start_max, ref record_t boundary [$]);
       record_t later [$];
       record_t item;
+      longint limit;
+      boundary.delete();
       while (pending[leaf].size() > 0) begin
         item = pending[leaf].pop_front();
-        if (item.presented <= start_min + pair_offset(item.path) - 10) begin
+        limit = start_min + pair_offset(item.path) - 10;
+        if (item.presented <= limit - boundary_cycles) begin
           apply(leaf, item.path, int'(item.mark), 1);
         end else if (item.presented >= start_max + pair_offset(item.path) - 9) begin
           later.push_back(item);
+        end else if (start_min == start_max && !inexact[leaf]) begin
+          boundary.push_back(item);
         end else begin
           inexact[leaf] = 1;
           ambiguous_records++;
@@ -163,8 +222,38 @@ package pfr_model_pkg;
       pending[leaf] = later;
     endfunction
 
-    function bit [127:0] rank(int leaf, int window, longint start_min, longint start_max,
-                              int max_fraction, int min_total);
+    // each set of counts splits in two for every boundary record, counted now or after this ranking
+    function void split(int leaf, ref record_t boundary [$]);
+      pfr_counts grown [$];
+      pfr_counts counted;
+      if (boundary.size() > $clog2(STATE_LIMIT) || states[leaf].size() << boundary.size() > STATE_LIMIT) begin
+        inexact[leaf] = 1;
+        ambiguous_records += boundary.size();
+        while (states[leaf].size() > 1)
+          void'(states[leaf].pop_back());
+        foreach (boundary[index])
+          apply(leaf, boundary[index].path, int'(boundary[index].mark), 1);
+        boundary.delete();
+        return;
+      end
+      for (int index = 0; index < states[leaf].size(); index++)
+        states[leaf][index].counted = '0;
+      foreach (boundary[index]) begin
+        grown.delete();
+        for (int state = 0; state < states[leaf].size(); state++) begin
+          counted = states[leaf][state].copy();
+          apply_to(counted, leaf, boundary[index].path, int'(boundary[index].mark), 1);
+          counted.counted[index] = 1;
+          grown.push_back(counted);
+          states[leaf][state].deferred.push_back(boundary[index]);
+          grown.push_back(states[leaf][state]);
+        end
+        states[leaf] = grown;
+      end
+      boundary_records += boundary.size();
+    endfunction
+
+    function bit [127:0] list_of(pfr_counts counts, int leaf, int window, int max_fraction, int min_total);
       int key [PATHS];
       bit listable [PATHS];
       int fraction [PATHS];
@@ -174,15 +263,13 @@ package pfr_model_pkg;
       int floor_total;
       bit [127:0] message;
 
-      settle(leaf, start_min, start_max);
-
       floor_total = (min_total > 1) ? min_total : 1;
       for (int path = 0; path < PATHS; path++) begin
         listable[path] = 0;
         fraction[path] = 0;
         key[path] = 0;
-        if (total[leaf][path] >= floor_total) begin
-          fraction[path] = (256 * marked[leaf][path]) / total[leaf][path];
+        if (counts.total[path] >= floor_total) begin
+          fraction[path] = (256 * counts.marked[path]) / counts.total[path];
           if (fraction[path] <= max_fraction) begin
             listable[path] = 1;
             key[path] = fraction[path] * PATHS + tie_order(path, leaf);
@@ -215,15 +302,79 @@ package pfr_model_pkg;
         end
       end
       message[127:112] = sequence_number[15:0];
+      return message;
+    endfunction
+
+    // Of several sets of counts only those that give the list the block sent are kept.
+    function bit [127:0] rank(int leaf, int window, longint start_min, longint start_max,
+                              int max_fraction, int min_total, logic [127:0] sent);
+      record_t boundary [$];
+      pfr_counts kept [$];
+      bit [127:0] message;
+      bit [127:0] expected;
+      bit [31:0] ever_counted;
+      int lead;
+
+      settle(leaf, start_min, start_max, boundary);
+      split(leaf, boundary);
+
+      for (int index = 0; index < states[leaf].size(); index++) begin
+        message = list_of(states[leaf][index], leaf, window, max_fraction, min_total);
+        if (index == 0)
+          expected = message;
+        if (message === sent)
+          kept.push_back(states[leaf][index]);
+      end
+      if (kept.size() > 0) begin
+        expected = sent;
+        states[leaf] = kept;
+      end else begin
+        while (states[leaf].size() > 1)
+          void'(states[leaf].pop_back());
+      end
       sequence_number++;
 
-      if (halving_pass()) begin
-        for (int path = 0; path < PATHS; path++) begin
-          marked[leaf][path] = marked[leaf][path] / 2;
-          total[leaf][path] = total[leaf][path] / 2;
+      // boundary records that every remaining set counted later show how long an update waited
+      ever_counted = '0;
+      for (int index = 0; index < states[leaf].size(); index++)
+        ever_counted |= states[leaf][index].counted;
+      foreach (boundary[index]) begin
+        if (!ever_counted[index]) begin
+          late_records++;
+          lead = int'(start_min + pair_offset(boundary[index].path) - 10 - boundary[index].presented);
+          if (lead > longest_lead)
+            longest_lead = lead;
         end
       end
-      return message;
+
+      for (int index = 0; index < states[leaf].size(); index++) begin
+        if (halving_pass()) begin
+          for (int path = 0; path < PATHS; path++) begin
+            states[leaf][index].marked[path] = states[leaf][index].marked[path] / 2;
+            states[leaf][index].total[path] = states[leaf][index].total[path] / 2;
+          end
+        end
+        for (int item = 0; item < states[leaf][index].deferred.size(); item++)
+          apply_to(states[leaf][index], leaf, states[leaf][index].deferred[item].path,
+                   int'(states[leaf][index].deferred[item].mark), 1);
+        states[leaf][index].deferred.delete();
+      end
+
+      kept.delete();
+      for (int index = 0; index < states[leaf].size(); index++) begin
+        bit repeated;
+        repeated = 0;
+        foreach (kept[other]) begin
+          if (kept[other].same(states[leaf][index]))
+            repeated = 1;
+        end
+        if (!repeated)
+          kept.push_back(states[leaf][index]);
+      end
+      states[leaf] = kept;
+      if (states[leaf].size() > most_states)
+        most_states = states[leaf].size();
+      return expected;
     endfunction
 
   endclass

@@ -29,6 +29,8 @@ module pfr_tb;
   localparam int REFILL_UPDATES = 12;
   localparam int PRESS_SOURCES = 16;
   localparam int PROBE_BANK = 10;
+  localparam int RATE_CYCLES = (NUM_BANKS == 16) ? 16384 : 20480;
+  localparam int BOUNDARY_CYCLES = 32;
 
   localparam bit [7:0] ADDRESS_CTRL = 8'h00;
   localparam bit [7:0] ADDRESS_WINDOW = 8'h04;
@@ -49,6 +51,7 @@ module pfr_tb;
   localparam int TRAFFIC_QUEUE_FULL = 5;
   localparam int TRAFFIC_FRACTIONS = 6;
   localparam int TRAFFIC_REFILL = 7;
+  localparam int TRAFFIC_GREEDY = 8;
 
   localparam int LIST_OFF = 0;
   localparam int LIST_RANDOM = 1;
@@ -155,6 +158,7 @@ module pfr_tb;
   longint first_credit = -1;
   longint first_take = -1;
   bit store_enabled = 0;
+  bit sweep_output_failed = 0;
 
   // record sender
   int traffic_mode = TRAFFIC_OFF;
@@ -167,6 +171,7 @@ module pfr_tb;
   longint span_start = -1;
   longint span_end = -1;
   longint span_records = 0;
+  longint span_short = 0;
   int hot_leaves [HOT_SOURCES] = '{-1, -1};
   int hot_paths [HOT_SOURCES] = '{40, 5};
   longint hot_records [HOT_SOURCES] = '{0, 0};
@@ -237,7 +242,10 @@ module pfr_tb;
   longint power_hold_from = 0;
   bit background_done = 0;
   int axi_edges_since_rise = 0;
-  int axi_edges_since_fall = 0;
+  bit axi_reset_check = 0;
+  longint axi_reset_from = 0;
+  int axi_edges_after_release = 2;
+  bit axi_reset_failed = 0;
   bit sampled_awvalid = 0;
   bit sampled_wvalid = 0;
   bit sampled_arvalid = 0;
@@ -333,6 +341,7 @@ module pfr_tb;
     end
     monitor_sweep(now);
     check_core_outputs(now);
+    check_axi_reset(now);
     drive_feedback(now);
     monitor_feedback(now);
     drive_lists(now);
@@ -343,18 +352,21 @@ module pfr_tb;
     -> cycle_done;
   endtask
 
+  // outputs are judged from RESET_ACTS cycles after rst_n falls, also where a shorter reset has ended by then
   task automatic check_core_outputs(longint now);
     bit acted;
-    acted = core_phase != CORE_RESET || now >= reset_asserted + RESET_ACTS;
+    acted = core_phase >= CORE_READY || now >= reset_asserted + RESET_ACTS;
     if (!acted)
       return;
     if ($isunknown({rec_credit, fb_valid, steer_req_ready, steer_rsp_valid}))
       fail($sformatf("control output unknown: rec_credit %b fb_valid %b steer_req_ready %b steer_rsp_valid %b",
                      rec_credit, fb_valid, steer_req_ready, steer_rsp_valid));
-    if (core_phase == CORE_RESET || core_phase == CORE_SWEEP) begin
-      if (rec_credit !== 8'h00 || fb_valid !== 1'b0 || steer_req_ready !== 1'b0 || steer_rsp_valid !== 1'b0)
-        fail($sformatf("output active in core reset or sweep: rec_credit %h fb_valid %b steer_req_ready %b steer_rsp_valid %b",
-                       rec_credit, fb_valid, steer_req_ready, steer_rsp_valid));
+    if ((core_phase == CORE_RESET || core_phase == CORE_SWEEP) && !sweep_output_failed) begin
+      if (rec_credit !== 8'h00 || fb_valid !== 1'b0 || steer_req_ready !== 1'b0 || steer_rsp_valid !== 1'b0) begin
+        fail($sformatf("output active %0d cycles after rst_n fell: rec_credit %h fb_valid %b steer_req_ready %b steer_rsp_valid %b",
+                       now - reset_asserted, rec_credit, fb_valid, steer_req_ready, steer_rsp_valid));
+        sweep_output_failed = 1;
+      end
     end
     if (core_phase == CORE_SWEEP && now == reset_released + SWEEP_CYCLES + 32)
       fail("steer_req_ready did not rise within 32 cycles of the end of the 256-cycle sweep");
@@ -363,7 +375,7 @@ module pfr_tb;
   endtask
 
   task automatic monitor_sweep(longint now);
-    if (core_phase == CORE_SWEEP && steer_req_ready === 1'b1) begin
+    if (core_phase == CORE_SWEEP && steer_req_ready === 1'b1 && now >= reset_asserted + RESET_ACTS) begin
       ready_cycle = now;
       core_phase = CORE_READY;
       store_enabled = 1;
@@ -474,7 +486,7 @@ module pfr_tb;
     end
 
     settings = history.at(window_min);
-    expected = counters.rank(leaf, window, window_min, window_max, settings.max_fraction, settings.min_total);
+    expected = counters.rank(leaf, window, window_min, window_max, settings.max_fraction, settings.min_total, data);
 
     if ($isunknown(data)) begin
       fail($sformatf("fb_data unknown for window %0d partition %0d: %h", window, partition, data));
@@ -852,9 +864,13 @@ module pfr_tb;
     sparse = traffic_mode == TRAFFIC_SPARSE;
 
     for (int lane = 0; lane < LANES; lane++) begin
+      if (credits[lane] == 0 && span_start >= 0 && now >= span_start && now < span_end)
+        span_short++;
       if (credits[lane] == 0 || rec_valid[lane])
         continue;
       case (traffic_mode)
+        TRAFFIC_GREEDY:
+          send_record(lane, random.below(LEAVES), random.below(PATHS), random.chance(25), now);
         TRAFFIC_UNIFORM: begin
           if (!safe)
             continue;
@@ -926,14 +942,50 @@ module pfr_tb;
     sampled_awvalid <= axi_awvalid === 1'b1;
     sampled_wvalid <= axi_wvalid === 1'b1;
     sampled_arvalid <= axi_arvalid === 1'b1;
-    if (axi_aresetn === 1'b1) begin
+    if (axi_aresetn === 1'b1)
       axi_edges_since_rise <= axi_edges_since_rise + 1;
-      axi_edges_since_fall <= 0;
-    end else begin
-      axi_edges_since_fall <= axi_edges_since_fall + 1;
+    else
       axi_edges_since_rise <= 0;
-    end
   end
+
+  function automatic string describe_axi();
+    return $sformatf("axi_awready %b axi_wready %b axi_arready %b axi_bvalid %b axi_rvalid %b", axi_awready, axi_wready,
+                     axi_arready, axi_bvalid, axi_rvalid);
+  endfunction
+
+  // The master samples the port at each axi_aclk edge, so these are the values before the edge.
+  // After a reset that stopped axi_aclk there is no falling edge before the first of them.
+  always @(posedge axi_aclk) begin
+    if (axi_reset_check && axi_aresetn === 1'b1 && axi_edges_after_release < 2) begin
+      if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+        fail($sformatf("AXI port active at axi_aclk edge %0d after the AXI reset: %s", axi_edges_after_release + 1,
+                       describe_axi()));
+    end
+    if (axi_aresetn === 1'b1 && axi_edges_after_release < 2)
+      axi_edges_after_release++;
+  end
+
+  always @(posedge axi_aresetn)
+    axi_edges_after_release = 0;
+
+  // from a few core cycles into an AXI reset, whether axi_aclk runs or not
+  task automatic check_axi_reset(longint now);
+    if (!axi_reset_check || axi_aresetn !== 1'b0 || now < axi_reset_from + RESET_ACTS || axi_reset_failed)
+      return;
+    if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0) begin
+      fail($sformatf("AXI port active %0d cycles into the AXI reset: %s", now - axi_reset_from, describe_axi()));
+      axi_reset_failed = 1;
+    end
+  endtask
+
+  task automatic lower_axi_reset();
+    axi_aresetn = 1'b0;
+    axi_reset_from = cycle_number;
+    axi_reset_failed = 0;
+    registers.reset();
+    write_busy = 0;
+    read_busy = 0;
+  endtask
 
   always @(negedge axi_aclk) begin
     if (axi_monitor_on) begin
@@ -941,9 +993,6 @@ module pfr_tb;
         fail("AXI control output unknown");
       if (axi_awready !== axi_wready)
         fail("axi_awready and axi_wready differ");
-      if (((axi_aresetn !== 1'b1 && axi_edges_since_fall >= 2) || (axi_aresetn === 1'b1 && axi_edges_since_rise <= 1))
-          && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
-        fail("AXI port active while the AXI domain is in reset");
       if (axi_awready === 1'b1 && !(sampled_awvalid && sampled_wvalid))
         fail("axi_awready without a write request");
       if (axi_arready === 1'b1 && !sampled_arvalid)
@@ -1186,6 +1235,7 @@ module pfr_tb;
   endtask
 
   task automatic clear_epoch();
+    sweep_output_failed = 0;
     for (int lane = 0; lane < LANES; lane++)
       credits[lane] = 0;
     store_enabled = 0;
@@ -1233,20 +1283,24 @@ module pfr_tb;
     test_mode = 1'b0;
   endtask
 
-  // both resets low together, then the AXI domain alone leaves reset
-  task automatic power_up_axi(bit first);
+  task automatic start_power_up(bit first);
     rst_n = 1'b0;
-    axi_aresetn = 1'b0;
     axi_monitor_on = 0;
     axi_clock_check = 0;
     core_phase = CORE_RESET;
     reset_asserted = edge_count + 1;
     clear_epoch();
-    registers.reset();
+    lower_axi_reset();
+    axi_reset_check = 1;
     history.restart(registers.snapshot(0));
     power_hold = first;
     power_hold_from = cycle_number;
     clock_running = 1;
+  endtask
+
+  // both resets low together, then the AXI domain alone leaves reset
+  task automatic power_up_axi(bit first);
+    start_power_up(first);
     wait_cycles(16);
     power_hold = 0;
     axi_aresetn = 1'b1;
@@ -1272,9 +1326,16 @@ module pfr_tb;
     end
   endtask
 
+  // both resets low for 12 cycles and released together
   task automatic power_up(bit first = 1);
-    power_up_axi(first);
+    start_power_up(first);
+    wait_cycles(12);
+    power_hold = 0;
+    axi_aresetn = 1'b1;
+    axi_monitor_on = 1;
     release_core();
+    wait_cycles(8);
+    axi_clock_check = 1;
     wait_running();
   endtask
 
@@ -1365,6 +1426,9 @@ module pfr_tb;
     $display("lookups %0d, responses checked %0d, delayed %0d (longest %0d cycles), steer_req_ready low %0d cycles",
              lookups_taken, responses_checked, waits_seen, longest_wait, ready_low_cycles);
     $display("lookups whose leaf got a newer list before the response: %0d", later_list_lookups);
+    if (counters.boundary_cycles > 0)
+      $display("records near a window boundary %0d, counted only in the next ranking %0d (up to %0d cycles before the limit), at most %0d sets of counts for one leaf",
+               counters.boundary_records, counters.late_records, counters.longest_lead, counters.most_states);
     if (latency_min >= 0)
       $display("window start to message: %0d..%0d cycles", latency_min, latency_max);
     $display("FIGURE cycles %0d", cycle_number);
@@ -1376,18 +1440,21 @@ module pfr_tb;
   endtask
 
   // runs
+
+  // Every lane sends in every cycle in which it holds a credit, to any source and path, from C0 on.
   task automatic run_workload();
     real records_per_cycle;
     real interval;
     real worst_interval;
     power_up();
-    traffic_mode = TRAFFIC_UNIFORM;
+    counters.boundary_cycles = BOUNDARY_CYCLES;
+    traffic_mode = TRAFFIC_GREEDY;
     lookup_mode = LOOKUP_RANDOM;
     lookup_percent = 50;
     list_mode = LIST_RANDOM;
-    list_percent = 25;
-    span_start = first_credit + 32;
-    span_end = schedule.start(PASS_WINDOWS + 8);
+    list_percent = 2;
+    span_start = first_credit + 1;
+    span_end = span_start + RATE_CYCLES;
     wait_until(schedule.start(40));
     check_all_registers();
     wait_until(span_end);
@@ -1406,11 +1473,18 @@ module pfr_tb;
       interval = real'(partition_last[partition] - partition_first[partition]) / real'(partition_messages[partition] - 1);
       if (interval > worst_interval)
         worst_interval = interval;
+      if (partition_last[partition] - partition_first[partition] != WINDOW_CYCLES * (partition_messages[partition] - 1))
+        fail($sformatf("partition %0d sent %0d lists in %0d cycles, not one every %0d cycles", partition,
+                       partition_messages[partition], partition_last[partition] - partition_first[partition], WINDOW_CYCLES));
     end
     if (next_window < PASS_WINDOWS + 1)
       fail($sformatf("workload ended before a full ranking pass (%0d windows)", next_window));
-    $display("measured span %0d..%0d: %0d records", span_start, span_end, span_records);
+    $display("measured span %0d..%0d: %0d records, %0d lane cycles without a credit", span_start, span_end, span_records,
+             span_short);
     $display("FIGURE records_per_cycle %.3f", records_per_cycle);
+    if (span_short > 0 || span_records != LANES * (span_end - span_start))
+      fail($sformatf("%.3f records per cycle with %0d lane cycles short of a credit, 8 records in every cycle expected",
+                     records_per_cycle, span_short));
     $display("FIGURE list_interval_cycles %.3f", worst_interval);
     $display("FIGURE counter_banks %0d", NUM_BANKS);
   endtask
@@ -1426,8 +1500,23 @@ module pfr_tb;
     background_done = 1;
   endtask
 
+  // a lookup waits at the port through the reset and is taken as steer_req_ready rises
+  task automatic reset_core_for(int width);
+    lookup_percent = 100;
+    assert_core_reset();
+    wait_cycles(width);
+    release_core();
+    wait_running();
+    if (first_take != ready_cycle)
+      fail($sformatf("first lookup after the core reset taken at %0d, steer_req_ready rose at %0d", first_take, ready_cycle));
+    lookup_percent = 30;
+  endtask
+
   task automatic run_reset_core();
     longint done_edge;
+    int probe_windows [2] = '{24, 32};
+    foreach (probe_windows[index])
+      excluded_leaf[(index + 2) * LOCAL_SOURCES + probe_windows[index]] = 1;
     power_up_axi(1);
     write_register(ADDRESS_THRESH, {16'd2, 16'd200}, 4'hF, done_edge);
     release_core();
@@ -1443,21 +1532,88 @@ module pfr_tb;
     fork
       axi_background(cycle_number + SWEEP_CYCLES + 120);
     join_none
-    lookup_percent = 100;
-    assert_core_reset();
-    wait_cycles(20);
-    release_core();
-    wait_running();
-    if (first_take != ready_cycle)
-      fail($sformatf("first lookup after the core reset taken at %0d, steer_req_ready rose at %0d", first_take, ready_cycle));
-    lookup_percent = 30;
+    reset_core_for(20);
     while (!background_done)
       wait_cycles(1);
     wait_until(schedule.start(36));
     check_all_registers();
+
+    // rst_n low for one cycle and for two, each time a whole sweep and windows from the new C0
+    timed_write(48, ADDRESS_THRESH, {16'd1, 16'd256}, 4'hF);
+    foreach (probe_windows[index]) begin
+      wait_cycles(3 * WINDOW_CYCLES);
+      reset_core_for(index + 1);
+      latency_probe(probe_windows[index], index + 2, index, 1 - index);
+      traffic_mode = TRAFFIC_PROFILE;
+    end
     drain(16);
     wait_cycles(WINDOW_CYCLES * 4 + 64);
     expect_windows_through(cycle_number);
+  endtask
+
+  // a write and a read whose responses wait at the port for the next AXI reset
+  task automatic leave_responses();
+    int waited;
+    bit write_taken;
+    bit read_taken;
+    write_busy = 1;
+    read_busy = 1;
+    @(negedge axi_aclk);
+    axi_awvalid = 1'b1;
+    axi_awaddr = ADDRESS_WINDOW;
+    axi_wvalid = 1'b1;
+    axi_wdata = registers.value(ADDRESS_WINDOW);
+    axi_wstrb = 4'hF;
+    axi_arvalid = 1'b1;
+    axi_araddr = ADDRESS_CTRL;
+    waited = 0;
+    while ((axi_awvalid === 1'b1 || axi_arvalid === 1'b1) && waited < AXI_TIMEOUT) begin
+      write_taken = axi_awready === 1'b1;
+      read_taken = axi_arready === 1'b1;
+      @(negedge axi_aclk);
+      if (write_taken) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+      end
+      if (read_taken)
+        axi_arvalid = 1'b0;
+      waited++;
+    end
+    void'(registers.write(ADDRESS_WINDOW, registers.value(ADDRESS_WINDOW), 4'hF));
+    if (axi_bvalid !== 1'b1 || axi_bresp !== 2'b00 || axi_rvalid !== 1'b1 || axi_rresp !== 2'b00
+        || axi_rdata !== registers.value(ADDRESS_CTRL))
+      fail($sformatf("write and read before the AXI reset not answered: %s", describe_axi()));
+  endtask
+
+  // Both resets in mid-run while responses wait. The later reset falls |spacing| cycles after the other
+  // and rises first, 22 cycles after the first fall, and rst_n falls first for a positive spacing.
+  task automatic reset_both(int spacing);
+    int core_fall;
+    int axi_fall;
+    int core_rise;
+    int axi_rise;
+    core_fall = spacing < 0 ? -spacing : 0;
+    axi_fall = spacing > 0 ? spacing : 0;
+    core_rise = 22 + axi_fall;
+    axi_rise = 22 + core_fall;
+    leave_responses();
+    axi_clock_check = 0;
+    for (int step = 0; step <= 22 + core_fall + axi_fall; step++) begin
+      if (step == core_fall)
+        assert_core_reset();
+      if (step == axi_fall) begin
+        lower_axi_reset();
+        history.push(registers.snapshot(axi_reset_from + 12));
+      end
+      if (step == axi_rise)
+        axi_aresetn = 1'b1;
+      if (step == core_rise)
+        release_core();
+      wait_cycles(1);
+    end
+    wait_cycles(8);
+    axi_clock_check = 1;
+    wait_running();
   endtask
 
   task automatic run_reset_axi();
@@ -1466,6 +1622,7 @@ module pfr_tb;
     bit [31:0] data;
     bit [1:0] response;
     int rise_edges;
+    int spacings [3] = '{3, 0, -3};
 
     power_up_axi(1);
     write_register(ADDRESS_THRESH, {16'd2, 16'd180}, 4'hF, done_edge);
@@ -1479,12 +1636,14 @@ module pfr_tb;
     list_percent = 20;
     wait_until(schedule.start(30));
     check_all_registers();
+    leave_responses();
 
     // the defaults reach the core within 12 cycles, so no window starts in doubt
-    wait_until(schedule.start(31) + 2);
-    axi_aresetn = 1'b0;
+    if (cycle_number > schedule.start(40))
+      fail("bench: the AXI reset was planned too early");
+    wait_until(schedule.start(40) + 2);
     fall = cycle_number;
-    registers.reset();
+    lower_axi_reset();
     history.push(registers.snapshot(fall + 12));
     wait_cycles(12);
 
@@ -1546,6 +1705,14 @@ module pfr_tb;
     check_all_registers();
     wait_until(schedule.start(64));
     check_all_registers();
+
+    // both resets, each falling first and together
+    foreach (spacings[index]) begin
+      reset_both(spacings[index]);
+      wait_until(schedule.start(8));
+      check_all_registers();
+    end
+    wait_until(schedule.start(20));
     drain(16);
     wait_cycles(WINDOW_CYCLES * 4 + 64);
     expect_windows_through(cycle_number);
@@ -2215,6 +2382,7 @@ module pfr_tb;
     engine_enabled = 0;
     axi_clock_check = 0;
     axi_monitor_on = 0;
+    axi_reset_check = 0;
     clock_running = 0;
     #(3ns);
     sampled_enable = 0;
@@ -2364,6 +2532,7 @@ module pfr_tb;
     engine_enabled = 0;
     axi_clock_check = 0;
     axi_monitor_on = 0;
+    axi_reset_check = 0;
     clock_running = 0;
     #(3ns);
     test_mode = 1'b1;
@@ -2456,15 +2625,15 @@ module pfr_tb;
     $display("test %s seed %0d period %0d ps banks %0d window %0d cycles", test_name, seed, half, NUM_BANKS, WINDOW_CYCLES);
     case (test_name)
       "workload": begin
-        cycle_limit = 2 * PASS_CYCLES + 2000;
+        cycle_limit = RATE_CYCLES + 3000;
         run_workload();
       end
       "reset_core": begin
-        cycle_limit = 120 * WINDOW_CYCLES + 3000;
+        cycle_limit = 120 * WINDOW_CYCLES + 4000;
         run_reset_core();
       end
       "reset_axi": begin
-        cycle_limit = 80 * WINDOW_CYCLES + 2000;
+        cycle_limit = 80 * WINDOW_CYCLES + 5000;
         run_reset_axi();
       end
       "steering": begin
