@@ -50,6 +50,16 @@ set_input_delay -clock axi_aclk -min 0 $axi_inputs
 set_output_delay -clock axi_aclk -max 590 $axi_outputs
 set_output_delay -clock axi_aclk -min 0 $axi_outputs
 
+# The register file's handshake hold changes only at core edges that no AXI edge follows at the
+# next core edge, as an assertion there checks, so its paths to the handshake ports take two core cycles.
+set handshake_hold [get_pins -hierarchical *u_regfile.handshake_hold_q*/CLK]
+if {[llength $handshake_hold] != 1} {
+  error "expected one clock pin of the handshake hold, found [llength $handshake_hold]"
+}
+set handshake_ports [get_ports {axi_awready axi_wready axi_bvalid axi_arready axi_rvalid}]
+set_multicycle_path 2 -setup -start -from $handshake_hold -to $handshake_ports
+set_multicycle_path 1 -hold -start -from $handshake_hold -to $handshake_ports
+
 # The tester holds scan_in in functional mode, so its capture paths get a short budget from the
 # port registers' mean arrival.
 set_input_delay {*}$core -max 50 [get_ports scan_in[*]]

@@ -29,6 +29,7 @@ package pfr_pkg;
   localparam int SWEEP_WORDS = 256;
   localparam int LANE_DEPTH = 8;
   localparam int BANK_QUEUE_DEPTH = 8;
+  localparam int BACK_QUEUE_DEPTH = 128 / NUM_BANKS;
   localparam int INPUT_BUFFER_BEATS = 8;
 
   // register map

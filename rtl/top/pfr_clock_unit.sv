@@ -7,6 +7,7 @@ module pfr_clock_unit (
   input  logic       scan_en,
   output logic [4:0] group_clk,
   output logic       axi_clk,
+  output logic       axi_edge_skip,
   output logic       scan_enable,
   output logic       core_reset,
   output logic       axi_reset
@@ -18,6 +19,7 @@ module pfr_clock_unit (
   logic [4:0] shift_pulse;
   logic core_clk;
   logic core_reset_n_sync;
+  logic [2:0] core_reset_age_q;
   logic axi_reset_n_sync;
   logic toggle_q;
 
@@ -90,8 +92,12 @@ module pfr_clock_unit (
     .sync_out(axi_reset_n_sync)
   );
 
+  // A reset that the synchronizer takes for one cycle is held for four, so that the
+  // later reset stages of the units and partitions overlap it and no register leaves
+  // reset while one that it reads is still to enter.
   always_ff @(posedge core_clk) begin
-    core_reset <= ~core_reset_n_sync;
+    core_reset_age_q <= {core_reset_age_q[1:0], core_reset};
+    core_reset <= ~core_reset_n_sync | (core_reset & ~&core_reset_age_q);
   end
 
   // AXI clock: every other core pulse, held at power-up while both resets are asserted
@@ -102,6 +108,9 @@ module pfr_clock_unit (
       toggle_q <= ~toggle_q;
     end
   end
+
+  // the core edge after the coming one passes no AXI pulse
+  assign axi_edge_skip = toggle_q | (!core_reset_n_sync && !axi_reset_n_sync);
 
   pfr_clock_gate u_axi_gate (
     .clk(core_clk),

@@ -3,6 +3,7 @@ module pfr_regfile
 (
   input  logic        axi_clk,
   input  logic        axi_reset,
+  input  logic        axi_edge_skip,
   input  logic        core_clk,
   input  logic        core_reset,
 
@@ -52,11 +53,14 @@ module pfr_regfile
 
   logic reset_q;
   logic reset_seen_q;
+  logic handshake_hold_q;
   logic core_reset_q;
   logic message_sent_q;
 
   logic write_ready_q;
   logic read_ready_q;
+  logic write_done_q;
+  logic read_done_q;
   logic write_fire;
   logic read_fire;
   logic write_mapped;
@@ -74,6 +78,26 @@ module pfr_regfile
   always_ff @(posedge axi_clk) begin
     reset_seen_q <= reset_q;
   end
+
+  // The AXI clock stops while both resets are asserted, so the handshake registers are
+  // cleared only at the first AXI edge after the release. A copy of the reset on the core
+  // clock holds the handshake low until then. It changes only at core edges that are not
+  // followed by an AXI edge, which gives its path to the AXI ports two core cycles.
+  always_ff @(posedge core_clk) begin
+    if (axi_edge_skip) begin
+      handshake_hold_q <= reset_q;
+    end
+  end
+
+  // the check counts AXI edges apart from the clock unit's schedule
+  bit axi_edge_parity = 1'b0;
+
+  always_ff @(posedge axi_clk) begin
+    axi_edge_parity <= ~axi_edge_parity;
+  end
+
+  handshake_hold_check: assert property (@(posedge core_clk) disable iff ($isunknown(handshake_hold_q))
+    $changed(handshake_hold_q) |=> $stable(axi_edge_parity));
 
   // status copy and message count on the core clock
   always_ff @(posedge core_clk) begin
@@ -97,13 +121,13 @@ module pfr_regfile
   always_ff @(posedge axi_clk) begin
     if (reset_q) begin
       write_ready_q <= 1'b0;
-      axi_bvalid <= 1'b0;
+      write_done_q <= 1'b0;
     end else begin
-      write_ready_q <= axi_awvalid & axi_wvalid & ~write_ready_q & ~axi_bvalid;
+      write_ready_q <= axi_awvalid & axi_wvalid & ~write_ready_q & ~write_done_q;
       if (write_fire) begin
-        axi_bvalid <= 1'b1;
+        write_done_q <= 1'b1;
       end else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        write_done_q <= 1'b0;
       end
     end
   end
@@ -114,8 +138,9 @@ module pfr_regfile
     end
   end
 
-  assign axi_awready = write_ready_q;
-  assign axi_wready = write_ready_q;
+  assign axi_awready = write_ready_q & ~handshake_hold_q;
+  assign axi_wready = write_ready_q & ~handshake_hold_q;
+  assign axi_bvalid = write_done_q & ~handshake_hold_q;
 
   // writable registers
   always_ff @(posedge axi_clk) begin
@@ -175,13 +200,13 @@ module pfr_regfile
   always_ff @(posedge axi_clk) begin
     if (reset_q) begin
       read_ready_q <= 1'b0;
-      axi_rvalid <= 1'b0;
+      read_done_q <= 1'b0;
     end else begin
-      read_ready_q <= axi_arvalid & ~read_ready_q & ~axi_rvalid;
+      read_ready_q <= axi_arvalid & ~read_ready_q & ~read_done_q;
       if (read_fire) begin
-        axi_rvalid <= 1'b1;
+        read_done_q <= 1'b1;
       end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+        read_done_q <= 1'b0;
       end
     end
   end
@@ -193,7 +218,8 @@ module pfr_regfile
     end
   end
 
-  assign axi_arready = read_ready_q;
+  assign axi_arready = read_ready_q & ~handshake_hold_q;
+  assign axi_rvalid = read_done_q & ~handshake_hold_q;
 
   // configuration copy on the core clock
   always_ff @(posedge core_clk) begin

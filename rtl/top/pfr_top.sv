@@ -59,6 +59,7 @@ module pfr_top
   logic [4:0] group_clk;
   logic core_clk;
   logic axi_clk;
+  logic axi_edge_skip;
   logic scan_enable;
   logic core_reset;
   logic axi_reset;
@@ -131,6 +132,7 @@ module pfr_top
     .scan_en(scan_en),
     .group_clk(group_clk),
     .axi_clk(axi_clk),
+    .axi_edge_skip(axi_edge_skip),
     .scan_enable(scan_enable),
     .core_reset(core_reset),
     .axi_reset(axi_reset)
@@ -376,6 +378,7 @@ module pfr_top
   pfr_regfile u_regfile (
     .axi_clk(axi_clk),
     .axi_reset(axi_reset),
+    .axi_edge_skip(axi_edge_skip),
     .core_clk(core_clk),
     .core_reset(core_reset),
     .axi_awvalid(axi_awvalid),

@@ -34,7 +34,10 @@ module bank_miter
   assign room = write_count <= true_free;
   assign write_valid = {NUM_LANES{valid && room}} & hit;
 
+  // In shift the plain queue behind the places loads the head place whether or not it is held, so
+  // the claim holds in functional mode, where the test enable of every clock gate is low.
   always_comb begin
+    functional_mode: assume (!scan_en);
     need_count: assume (write_count == 4'($countones(hit)));
     commit_room: assume (!write_commit || (valid && room));
   end
@@ -94,6 +97,8 @@ module bank_miter
     else
       hold_ring: assert ($countones(u_true.u_queue.head) == 1 && u_true.u_queue.tail == 3'(head_index + held_count)
         && u_true.u_queue.free == 4'(BANK_QUEUE_DEPTH) - held_count);
+    hold_back: assert (u_true.u_queue.back_head == u_mutant.u_queue.back_head
+      && u_true.u_queue.back_tail == u_mutant.u_queue.back_tail && u_true.u_queue.back_held == u_mutant.u_queue.back_held);
     if (u_true.u_queue.held[CHANGED_PLACE])
       hold_changed_place: assert (u_true.u_queue.g_place[CHANGED_PLACE].stored
         == u_mutant.u_queue.g_place[CHANGED_PLACE].stored);
@@ -117,6 +122,12 @@ module bank_miter
         hold_ring_place: assert (u_true.u_queue.held[place] == (4'(3'(place - head_index)) < held_count));
       if (place != CHANGED_PLACE)
         hold_place: assert (u_true.u_queue.g_place[place].stored == u_mutant.u_queue.g_place[place].stored);
+    end
+  end
+
+  for (genvar place = 0; place < BACK_QUEUE_DEPTH; place++) begin : g_back
+    always_comb begin
+      hold_back_place: assert (u_true.u_queue.g_back[place].stored == u_mutant.u_queue.g_back[place].stored);
     end
   end
 

@@ -6,6 +6,8 @@ module regfile_tb;
   logic axi_clk = 1'b0;
   logic axi_phase = 1'b0;
   logic axi_reset = 1'b1;
+  logic axi_edge_skip = 1'b1;
+  bit bad_skip;
 
   logic axi_awvalid = 1'b0;
   logic axi_awready;
@@ -52,9 +54,18 @@ module regfile_tb;
     axi_clk = 1'b0;
   end
 
+  // high before an AXI edge, so the next core edge passes no AXI pulse; +bad_skip gives the wrong phase
+  initial bad_skip = $test$plusargs("bad_skip");
+
+  always @(posedge core_clk) begin
+    #0.1;
+    axi_edge_skip = bad_skip ? axi_phase : !axi_phase;
+  end
+
   pfr_regfile u_dut (
     .axi_clk(axi_clk),
     .axi_reset(axi_reset),
+    .axi_edge_skip(axi_edge_skip),
     .core_clk(core_clk),
     .core_reset(core_reset),
     .axi_awvalid(axi_awvalid),
