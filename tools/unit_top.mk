@@ -9,9 +9,9 @@ UNIT_TOP_CELL_MODELS := \
 	-v $(UNIT_TOP_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v
 UNIT_TOP_SEED ?= 1
 
-.PHONY: unit-top unit-top-steer unit-top-feedback unit-top-regfile unit-top-ingress unit-top-clock unit-top-clock-bad
+.PHONY: unit-top unit-top-steer unit-top-feedback unit-top-regfile unit-top-ingress unit-top-clock unit-top-clock-bad unit-top-regfile-bad
 
-unit-top: unit-top-steer unit-top-feedback unit-top-regfile unit-top-ingress unit-top-clock unit-top-clock-bad
+unit-top: unit-top-steer unit-top-feedback unit-top-regfile unit-top-ingress unit-top-clock unit-top-clock-bad unit-top-regfile-bad
 
 unit-top-steer unit-top-feedback unit-top-regfile: unit-top-%:
 	mkdir -p $(UNIT_TOP_BUILD)
@@ -33,3 +33,11 @@ unit-top-clock-bad:
 	  fi; \
 	  grep -q 'pfr_clock_unit.sv:[0-9]*: \[ProcAssertFail\]' $(UNIT_TOP_BUILD)/clock_$$fault.log || { echo "$$fault: no assertion of the clock unit fired"; exit 1; }; \
 	done
+
+# the handshake hold changed before an AXI edge must fail the run through the register file's assertion
+unit-top-regfile-bad:
+	mkdir -p $(UNIT_TOP_BUILD)
+	if poppy sim -f $(UNIT_TOP_DIR)/regfile.f --top regfile_tb --seed $(UNIT_TOP_SEED) +bad_skip > $(UNIT_TOP_BUILD)/regfile_bad_skip.log 2>&1; then \
+	  echo "bad_skip: run passed"; exit 1; \
+	fi
+	grep -q 'pfr_regfile.sv:[0-9]*: \[ProcAssertFail\]' $(UNIT_TOP_BUILD)/regfile_bad_skip.log || { echo "bad_skip: no assertion of the register file fired"; exit 1; }
