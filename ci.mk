@@ -1,7 +1,7 @@
 # continuous integration: the function checks of both levels with coverage and mutants, the unit
-# tests, the bench at 8 banks, the four-state reset check, synthesis and the partition's size check;
-# the top's size check reads the partition's timing views, so it and the layout with every check on it
-# are left to make signoff
+# tests, the bench at 8 banks, the four-state reset check, synthesis, the early sign-off run of each
+# synthesized level and the partition's size check; the top's size check reads the partition's timing
+# views, so it and the layout with every check on it are left to make signoff
 
 CI_OUT = $(BUILD)/ci
 CI_JOBS = 7
@@ -33,6 +33,8 @@ ci:
 	$(call ci_step,bench-banks8,$(MAKE) --no-print-directory bench-banks8)
 	$(call ci_step,xprop-rtl,$(MAKE) --no-print-directory xprop-rtl)
 	$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
+	$(call ci_step,part-early,signoff run signoff/pfr_part.toml --early $(BUILD)/pfr_part/synth.v -j $(CI_JOBS) --out $(CI_OUT)/part-early)
+	$(call ci_step,top-early,signoff run signoff/pfr_top.toml --early $(BUILD)/pfr_top/synth.v -D part_views=views -j $(CI_JOBS) --out $(CI_OUT)/top-early)
 	$(call ci_step,part-size,signoff run signoff/pfr_part.toml --only size -j 2 --out $(CI_OUT)/part-size)
 	$(call ci_step,part-function,( while [ ! -s $(CI_OUT)/part-function.rc ]; do sleep 10; done; \
 	  cat $(CI_OUT)/part-function.run; exit $$(cat $(CI_OUT)/part-function.rc) ))

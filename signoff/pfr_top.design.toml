@@ -1,3 +1,7 @@
+# the partition's LEF and Liberty, which a run without its layout reads from views/ (-D part_views=views)
+[vars]
+part_views = "build/pfr_part"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pfr_top_func.sdc"]
@@ -12,9 +16,9 @@ model = ["tb/macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "pfr_part"
-lef = "build/pfr_part/pfr_part.lef"
+lef = "$part_views/pfr_part.lef"
 gds = "build/pfr_part/final.gds"
-lib = { slow = "build/pfr_part/pfr_part.SS.lib", typical = "build/pfr_part/pfr_part.TT.lib", fast = "build/pfr_part/pfr_part.FF.lib" }
+lib = { slow = "$part_views/pfr_part.SS.lib", typical = "$part_views/pfr_part.TT.lib", fast = "$part_views/pfr_part.FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

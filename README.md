@@ -114,11 +114,17 @@ change.
 
 The test command is `make ci`, which `.ci/run` calls. CI runs the sign-off
 command's lock, design, bench, coverage and mutant checks at both levels, the
-unit tests, the bench at 8 banks, the four-state reset check on the RTL, and
-synthesis with the partition's size check, and closes with a line of passed
-and failed steps. It builds no layout, and leaves the top's size check, which
-reads the partition's timing views, to `make signoff`. On an idle machine the
-function checks take about 10 and 13 minutes side by side.
+unit tests, the bench at 8 banks, the four-state reset check on the RTL,
+synthesis, the early sign-off run (`signoff run --early`) on each level's
+synthesized netlist and the partition's size check, and closes with a line of
+passed and failed steps. The early runs hold both modes' constraints to their
+limits with ideal clocks, and a step fails when its run ends in SIGNOFF FAIL
+or ERROR. The top's early run reads the partition's committed LEF and Liberty
+in `views/` (`-D part_views=views`), so that the paths through the partitions
+are judged too. CI builds no layout, so no taps are judged, and it leaves the
+top's size check, which reads the partition's timing views, to `make signoff`.
+On an idle machine the function checks take about 10 and 13 minutes side by
+side.
 
 `make signoff` is the sign-off of the design. From an empty `build/` it
 builds both levels to GDS with their ECO stages and the partition's views,
