@@ -134,7 +134,7 @@ endef
 
 # partition
 $(PART)/floorplan.sum: $(PART)/synth.v $(PART_SDC) $(FLOW_COMMON) flow/stage_floorplan.tcl \
-    flow/pfr_part/setup.tcl flow/pfr_part/floorplan.tcl FORCE
+    flow/pfr_part/setup.tcl flow/pfr_part/floorplan.tcl views/pfr_part.lef FORCE
 	$(inputs_sum)
 
 $(PART)/floorplan.odb: $(PART)/floorplan.sum

@@ -113,4 +113,28 @@ foreach net {VDD VSS} {
   $bpin setPlacementStatus FIRM
 }
 
+# Pins stand where the committed view has them, so that a change of the netlist moves no
+# pin that the top and chip integration route to. A pin that the view lacks is placed freely.
+set view [open $::env(PROJECT_ROOT)/views/pfr_part.lef r]
+set view_pin ""
+set view_layer ""
+set view_pins 0
+while {[gets $view line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set view_pin $name
+  } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    set view_layer $layer
+  } elseif {$view_pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+    if {$view_layer eq $pin_layer} {
+      place_pin -pin_name $view_pin -layer $pin_layer \
+        -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+      incr view_pins
+    }
+    set view_pin ""
+  }
+}
+close $view
+puts "pins placed from the committed view: $view_pins"
+
 place_pins -hor_layers M4 -ver_layers $pin_layer
