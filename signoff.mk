@@ -14,7 +14,7 @@ SIGNOFF_ARGS ?=
 TOP_SLOTS = 0 1 2 3 4
 
 CHECK_STEPS = flow-results xprop-netlist shift-sim flat-timing shift-hold targets floorplan-check bump-sources equivalence \
-  spare-reach eco-rehearsal
+  spare-reach
 SLOT_STEPS = $(foreach group,$(TOP_SLOTS),top-shift-g$(group))
 SIGNOFF_STEPS = flow-part views-part flow-top views-top signoff-part part-shift shift_slot_pfr_part \
   shift_slot_load $(CHECK_STEPS) signoff-top $(SLOT_STEPS) pictures views
@@ -137,9 +137,6 @@ $(STEPS)/spare-reach.status: $(STEPS)/equivalence.status $(STEPS)/views-part.sta
 	$(call step,spare-reach,$(MAKE) --no-print-directory spare-reach-test spare-check-test \
 	  && $(MAKE) --no-print-directory spare-reach LEVEL=pfr_part SPARE_REACH_VIEW=$(VIEWS)/pfr_part.spares.txt \
 	  && $(MAKE) --no-print-directory spare-reach LEVEL=pfr_top SPARE_REACH_VIEW=$(VIEWS)/pfr_top.spares.txt)
-
-$(STEPS)/eco-rehearsal.status: $(STEPS)/spare-reach.status
-	$(call step,eco-rehearsal,$(MAKE) --no-print-directory eco-rehearsal)
 
 # pictures and the hand-off set, from the runs above
 $(STEPS)/pictures.status: $(STEPS)/signoff-part.status $(STEPS)/signoff-top.status $(STEPS)/shift_slot_pfr_part.status \

@@ -57,8 +57,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustments {M2-M7 0.1}
 
-# placement, dense so that cells stay near their macros and pins in the few rows
-set place_density 0.80
+# Placement density: at 0.80 the lanes and their repair buffers crowded the channel
+# crossing, and detailed routing left 45 violations there.
+set place_density 0.70
 
 # spare cells, about 1% of the placed cell area
 set spare_pitch {70 70}
