@@ -87,6 +87,13 @@ set port_buffer BUFx4_ASAP7_75t_SL
 set setup_margin 5
 set hold_margin 15
 
+# The partitions' scan inputs need about 95 ps of hold at their pins, and their port paths
+# lost up to 15 ps between the repair's estimate and the routed extraction, so the shift
+# sessions repair hold with a larger margin.
+if {[string match *shift* [file tail $sdc_func]]} {
+  set hold_margin 30
+}
+
 # Sign-off's extraction reads more wire capacitance than the flow's, and took
 # 24.9 ps from the input path of scan_in[16] into u_part2 (launch tree and data
 # about 870 ps). The slow-corner session after the hold buffers aims for this.
