@@ -91,9 +91,9 @@ Clocks
      - shift, flow
    * - ``shift_load``
      - top
-     - clock pin of the sampled scan enable, from ``scan_clk`` by edges 9, 10
-       and 19
-     - period 10000, falling at 9000
+     - clock pin of the sampled scan enable, from ``scan_clk`` by edges 10, 11
+       and 20
+     - period 10000, rising at 9000 and falling at 10000
      - shift, flow
    * - ``axi_aclk_shift``
      - top
@@ -165,8 +165,9 @@ period, because each group clock takes one pulse in every 10 ns frame, and
 its hold and setup checks depend on that frame.
 
 ``scan_clk`` is held at 0 in ``func`` because the tester stops it there.
-The stagger ring, its ``test_mode`` synchronizer and the sampled scan enable
-then have a constant clock and are not left unclocked. At the partition the
+The stagger ring, its load enable and the sampled scan enable then have a
+constant clock and are not left unclocked. ``test_mode`` clears all three
+asynchronously. At the partition the
 only case analysis is ``scan_en`` = 0 in ``func``.
 
 The flow files hold no case analysis on ``test_mode`` or ``scan_en``, so the
@@ -356,6 +357,15 @@ them.
    * - multicycle 5 (setup, start) and 4 (hold) from ``scan_en``
      - top ``shift`` and flow
      - the sampled enable loads once in five ``scan_clk`` cycles
+   * - multicycle 2 (setup, start) and 1 (hold) from the register file's
+       handshake hold to ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+       ``axi_arready`` and ``axi_rvalid``
+     - top ``func`` and flow
+     - the hold is a core-clock register that loads only at core edges that
+       no AXI edge follows at the next core edge, so an AXI edge comes two
+       core cycles after it changes at the earliest. An assertion in the
+       register file checks this in every simulation, and a unit test with
+       the wrong phase sees it fire
    * - ``set_max_delay 741 -ignore_clock_latency`` and
        ``set_false_path -hold`` from ``rst_n`` and ``axi_aresetn``
      - top, all files

@@ -41,7 +41,7 @@ First review
      - serious
      - The unused part of the column is a hard placement blockage counted
        with the keep-out. Top utilization is taken over the placeable area.
-     - floorplan check script in CI
+     - floorplan check script, step ``floorplan-check`` of ``make signoff``
      - passes on the placed top
    * - R3
      - The kit's macro model ORs each write into the old word, so halving
@@ -83,7 +83,9 @@ First review
        scan enable is timed rather than held.
      - moderate
      - Every functional port has a shift-mode delay or a cut with a reason.
-     - ``signoff run --early`` on both placed levels in CI
+     - ``signoff run --early`` on each level's synthesized netlist in CI
+       (steps ``part-early`` and ``top-early``), and the constraint checks
+       of each level's whole sign-off run in ``make signoff``
      - passes
    * - R8
      - The thresholds reach the partitions on the AXI clock, 430 to 520 um

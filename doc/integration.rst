@@ -305,9 +305,11 @@ tree. The partition's own tree lies behind its pin.
 The AXI clock is a pulse-swallowed copy of the core clock, so it shares the
 core tree and rises with a core edge. It is forwarded on ``axi_aclk`` for the
 AXI4-Lite master, and the AXI budgets of 590 ps count from that pin. The
-toggle flip-flop behind its gate is cleared only while both resets are
-asserted, so ``axi_aclk`` runs through either reset alone and is held at
-power-up until one of them rises. In shift the gate's test enable is the
+toggle flip-flop behind its gate is cleared while both synchronized resets
+are asserted, so ``axi_aclk`` runs whenever at least one of the two resets is
+high and stops low while both are low. The register file then holds its
+handshake outputs low by a copy of the AXI reset on the core clock, until the
+first AXI edge after the release has cleared them. In shift the gate's test enable is the
 internal scan enable, and ``axi_aclk`` carries group 4's pulses.
 
 ``scan_clk`` runs only in test. It clocks the stagger ring, its load enable
@@ -332,7 +334,8 @@ Resets
    * - ``rst_n``
      - core
      - two synchronizer flip-flops and a register on the core clock in the
-       clock unit, a local stage in each top unit, a last stage beside each
+       clock unit, which holds a reset for at least four cycles, a local stage
+       in each top unit, a last stage beside each
        partition's pins driving its ``rst``, and one more stage inside the
        partition
      - clears the core logic and every sender's credits, sweeps the 16 banks
@@ -346,10 +349,12 @@ Resets
      - two synchronizer flip-flops on the core clock in the clock unit, held
        there and again in the register file until an AXI clock edge has seen
        it
-     - returns every register to its default, holds ``axi_awready``,
-       ``axi_wready`` and ``axi_arready`` low and gives no response until two
-       ``axi_aclk`` edges after it rises. The core keeps counting with the
-       defaults in force, and ``axi_aclk`` keeps running
+     - returns ``CTRL``, ``WINDOW`` and ``THRESH`` to their defaults, and
+       holds ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
+       and ``axi_rvalid`` low from the sixth cycle until two ``axi_aclk``
+       edges after it rises. ``STATUS`` and ``MSG_COUNT`` keep showing the
+       core's state, the core keeps counting with the defaults in force, and
+       ``axi_aclk`` keeps running while ``rst_n`` is high
    * - ``test_mode`` low
      - test
      - asynchronous clear of the stagger ring, its load enable and the
@@ -552,10 +557,12 @@ runs its logic, timing, layout and decks checks, and the frozen check's
 all be 0. A change in the partition changes its views, so the top is then
 timed again on the new views and its GDS merged again.
 
-``make eco-rehearsal`` rebuilds the two rehearsals, which are never shipped:
-the window register's reset value at the top (``eco/pfr_top_window``) and the
-ranker's last read of the window in the partition (``eco/pfr_part_rank``).
-Their records are in ``runs/eco_rehearsal.rst``.
+The two rehearsals, which are never shipped, change the window register's
+reset value at the top (``eco/pfr_top_window``) and the ranker's last read of
+the window in the partition (``eco/pfr_part_rank``). Their change lists name
+nets and spares of the layout of release 1.1, so ``make eco-rehearsal``
+rebuilds them at commit 54ce8ef and not on the current layout. Their records
+are in ``runs/eco_rehearsal.rst``.
 
 Timing models
 -------------

@@ -282,8 +282,11 @@ ranker's first read of the record's bank in that window (word 2s at X, word
 2s+1 at X+1), and is not counted there if it was presented in cycle X-9 or
 later.
 
-Each bank has a queue of 8 updates. A cycle's merged updates move on only if
-every bank that they address has room for all of its updates of that cycle.
+Each bank queues up to 16 updates (24 at 8 banks). Eight places take a
+cycle's merged updates, and a plain queue of 8 behind them (16 at 8 banks)
+takes one update a cycle from the places, while the bank reads the oldest
+update of either. A cycle's merged updates move on only if every bank that
+they address has room for all of its updates of that cycle in its places.
 The partition buffers up to 8 cycles of records ahead of the merge and stops
 the top's dispatch while 3 or more cycles of records wait there (see
 Partition ports), which leaves room for every record still on its way. Lane buffers then fill and credits are withheld, so no accepted
@@ -301,6 +304,11 @@ and C0 + 28 + 32w at 8 banks, where C0 is the first credit cycle, so long as
 no window has waited for list output room. A window that waits delays every
 later window of that partition by the same number of cycles.
 
+A window whose first read edge is W runs if ``CTRL.rank_en`` is 1 as in
+force at edge W-6. Cleared in force 2 to 5 edges before W, it still lets the
+window run and send its four lists. The window takes ``THRESH`` as in force
+at edge W-1.
+
 Within a window that starts with edge W, bank *b* reads word 2s at edge
 W + 2(b div 2) and word 2s+1 at the next edge, at 16 banks. At 8 banks bank
 *b* reads word 2s at edge W + 4b and word 2s+1 at the next edge. Each read
@@ -310,10 +318,13 @@ is followed by its write two edges later. The ranker uses the counts as read
 in any other pass.
 
 Passes are halving passes by the register ``WINDOW.passes`` (P). A down
-counter is loaded with P at the end of the reset sweep and at the end of
-every pass in which it was 0, and is decremented at the end of every other
-pass. A pass halves when the counter is 0 at its start. With P = 0 (the
-default) every pass halves.
+counter is loaded with P at the end of the reset sweep. It is loaded again
+when the last window of a pass in which it was 0 begins, and decremented when
+the last window of every other pass begins, with P as in force at edge W-6
+of that window. At 16 banks a value in force 22 or more edges before the
+next pass's first read edge is therefore used, and a later one is not. A
+pass halves when the counter is 0 at its start. With P = 0 (the default)
+every pass halves.
 
 A path is listable when ``total`` is at least max(1, ``THRESH.min_total``)
 and its fraction *f* = floor(256 * marked / total) is at most
@@ -416,8 +427,10 @@ Core reset
 ~~~~~~~~~~
 
 While ``rst_n`` is low and for a few cycles after it rises, every core
-register is held in its reset state: lanes ignore records, ``rec_credit``,
-``fb_valid``, ``steer_req_ready`` and ``steer_rsp_valid`` are low. After
+register is held in its reset state and the lanes ignore records.
+``rec_credit``, ``fb_valid``, ``steer_req_ready`` and ``steer_rsp_valid`` are
+low from the fifth cycle after the first cycle in which ``rst_n`` is low, and a
+steering request still in flight when the reset acts gets no response. After
 the reset each partition writes zero into all 256 words of its 16 banks, and
 the top writes an empty list (length 0) into all 256 words of both list
 macros. This reset sweep takes 256 cycles. Received lists are discarded
@@ -434,15 +447,27 @@ until the first message. Messages still in the queue are lost.
 AXI reset
 ~~~~~~~~~
 
-While ``axi_aresetn`` is low, and until two ``axi_aclk`` edges after it
-rises, every register returns to its default, ``axi_awready``,
-``axi_wready`` and ``axi_arready`` are low and no response is given. The
-core keeps counting, with the defaults in force as after a write (see
-Register file) from the edge at which the registers return to them.
-``axi_aclk`` keeps running, except that a power-up with both resets low
-holds it until one of them rises.
+From the sixth cycle after the first cycle in which ``axi_aresetn`` is low
+until two ``axi_aclk`` edges after it rises, ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, so no transfer is
+taken and no response is given. An AXI reset alone returns ``CTRL``,
+``WINDOW`` and ``THRESH`` to their defaults; ``STATUS`` and ``MSG_COUNT``
+keep showing the core's state. The core keeps counting, with the defaults in
+force as after a write (see Register file) from the edge at which the
+registers return to them.
+
+``axi_aclk`` runs whenever at least one of the two resets is high. When both
+are low it stops low, with its last rising edge at most three core edges
+after the first edge at which both are low, and it restarts with a rising
+edge on the fourth core edge after the first edge at which either is high.
 
 At power-up both resets must be low together for at least 8 core cycles.
+After that, a reset of ``rst_n`` takes effect when ``rst_n`` is low at one
+rising edge of ``clk``, so one core cycle is enough, and the block goes
+through the whole core reset and sweep. ``axi_aresetn`` must be low for at
+least 6 core cycles (three ``axi_aclk`` periods); a shorter pulse may leave a
+pending ``axi_bvalid`` or ``axi_rvalid``, or a ready, high at the first
+``axi_aclk`` edge after it rises.
 
 Register file
 -------------
@@ -455,7 +480,9 @@ stays until ``axi_bready``. A read raises ``axi_arready`` for one cycle and
 ``axi_rvalid`` one cycle later, until ``axi_rready``. Only one transfer of
 each kind is in flight. Byte strobes apply to writable bits. A write to an
 unmapped or read-only address changes nothing and answers SLVERR (2'b10); a
-read of an unmapped address answers SLVERR with data 0.
+read of an unmapped address answers SLVERR with data 0. An address that is
+not a multiple of 4 is unmapped. Bits outside the named fields read 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -507,12 +534,15 @@ A write changes the register at the ``axi_aclk`` edge that completes its
 handshake. The top copies every register onto the core clock next to each
 partition, and the partition registers its copy once more before use, so
 the new value is in force in the partitions from the third core edge after
-that edge. ``CTRL.steer_en`` is in force in the steering lookup from the
-second core edge after it. Records counted, windows started and lookups
-taken before then use the old value, and which of the two a record or
-lookup in flight at that time sees is free.
+that edge. Records counted before then use the old value, and a record in
+flight at that time may see either. A window takes its settings at the edges
+given in the Ranking section. ``CTRL.steer_en`` is in force in the steering
+lookup from the second core edge after the write. A lookup taken before then
+and answered after it may use either value; one taken from then on uses the
+new value.
 
-A read returns the value as of the edge of its ``axi_arready`` handshake.
+A read returns the value held just before the edge of its ``axi_arready``
+handshake, so a write completed at that edge is not seen.
 A status change that a partition or the list store makes at core edge *e*
 shows in ``STATUS`` from core edge e+2. A message taken at core edge *t*
 (``fb_valid`` and ``fb_ready`` high) is counted in ``MSG_COUNT`` from core

@@ -28,11 +28,11 @@ Levels and units
    * - Top
      - ``pfr_top``
      - 1
-     - 12,500 of its own
+     - 12,700 of its own
    * - Partition
      - ``pfr_part``
      - ``u_part0`` to ``u_part3``
-     - 49,100 each
+     - 56,500 each
 
 The partition is hardened once and placed four times. ``u_partN`` owns
 source leaves 128N to 128N+127.
@@ -41,14 +41,13 @@ The planned sizes are those of the synthesized design at 16 counter banks,
 rounded up. The specification's first estimates, 70,000 cells a partition and
 32,000 of the top's own, were made before any RTL existed. The RTL carries
 every function of the interface specification at 16 banks, the top of the
-sizing parameter's range, and synthesizes to 49,096 standard cells in the
-partition (its 16 macros aside) and 12,453 of the top's own (its four macros
-and the four partition instances aside), the synthesized cell counts of
-sign-off runs signoff-part-6 and signoff-top-9. Reaching the first estimates
-would take logic that serves no function, and a smaller design would need
-fewer banks, which halves the list rate. The plan therefore follows the
-synthesized size. The specification's cell limits follow it too, at twice the
-planned sizes: 98,200 for ``pfr_part`` and 25,000 for ``pfr_top``.
+sizing parameter's range, and synthesizes to 56,442 standard cells in the
+partition (its 16 macros aside) and 12,675 of the top's own (its four macros
+and the four partition instances aside). Reaching the first estimates would
+take logic that serves no function, and a smaller design would need fewer
+banks, which halves the list rate. The plan therefore follows the synthesized
+size. The specification's cell limits are 98,200 for ``pfr_part`` and 25,000
+for ``pfr_top``.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +72,8 @@ planned sizes: 98,200 for ``pfr_part`` and 25,000 for ``pfr_top``.
      - Combines records of one cycle that hit the same counter word
    * - Bank steering
      - partition
-     - Moves merged updates into per-bank queues of 8
+     - Moves merged updates into per-bank queues of 16, 8 places that take
+       a cycle's updates and 8 behind them
    * - Counter bank
      - partition
      - Queue, port scheduler, read-modify-write pipeline with forwarding,
@@ -141,10 +141,15 @@ and write), so updates take 0.25 of a bank's port. The ranker reads and
 writes two words of each bank every 16-cycle window, another 4/16 = 0.25.
 A bank is therefore busy about half the time. Around each ranker read pair
 six edges are closed to update reads, so a bank can complete at most six
-updates a window (0.375 a cycle), three times its average load. The
-8-update queue absorbs bursts, and when one bank is flooded (every lane on
-one bank of one partition) the partition stops dispatch and the lane
-credits throttle the senders.
+updates a window (0.375 a cycle), three times its average load. The queue
+holds 16 updates, 8 places that take a cycle's merged updates and 8 behind
+them, so that the bursts of uniform traffic stop no dispatch while senders
+spend every credit as it returns. A cycle's updates move on only when every
+bank that they address has room, so one full queue would hold up the whole
+partition. At 8 banks a bank sees a quarter of an update a cycle against
+about 0.4 that it can complete, and the queue holds 24. When one bank is
+flooded (every lane on one bank of one partition) the partition stops
+dispatch and the lane credits throttle the senders.
 
 Pipeline and latency
 --------------------
@@ -383,10 +388,10 @@ out taps:
 The outline is built exactly as derived. It is 3,095 sites by 666 rows with
 its origin at (0, 0), so no pitch rounding applies, and sign-off measures the
 same 30,053.3 um2 (``die_area_um2`` in signoff-part-6) against the locked
-limit of 30,054 um2. The outline stayed fixed when the RTL grew to its frozen
-size. The frozen netlist (49,096 cells, 10,220 flip-flops) has 7,233.7 um2 of
-standard cells at the floorplan, and its scan swap adds 0.0729 um2 a
-flip-flop, so with the banks it fills the core to 63.9%.
+limit of 30,054 um2. The outline stayed fixed when the RTL grew. The netlist
+(56,442 cells, 13,676 flip-flops) fills the core to 66.2% with the banks at
+the floorplan, and its scan swap adds 0.0729 um2 a flip-flop, which brings
+it to 70%.
 
 The outer columns lie flush with the west and east core edges, so no row
 is left between a bank and the edge. Each inner column faces its outer
@@ -431,7 +436,11 @@ no row beside a bank is shorter than that.
 Every port lies on the north edge, on M5, because that edge faces the top's
 horizontal channel in both rows of the array. Ports are grouped by the
 unit they serve, left to right as the data flows. The floorplan gives each
-group a stretch of the edge, and the pin placer packs the group inside it:
+group a stretch of the edge, and the pin placer packed each group inside it
+once. Since then every pin is placed where the committed LEF view
+(``views/pfr_part.lef``) has it, so that a change of the netlist moves no pin
+that the top routes to, and the pin placer takes only a pin that the view
+lacks:
 
 .. list-table::
    :header-rows: 1
