@@ -591,3 +591,47 @@ macros. A record of each row sits beside this table.
      - 0
      - n/a
      - ``signoff_clean.rst``
+   * - flow-repair-1
+     - 283d9ce
+     - pfr_top
+     - global route with the repaired RTL: congestion (GRT-0116, up to 141% of the tracks); the partition's pins had moved
+     - see record
+     - see record
+     - see record
+     - GRT-0116
+     - n/a
+     - n/a
+     - ``rtl_repair.rst``
+   * - flow-repair-2
+     - 83bc901
+     - pfr_top
+     - detailed route with the partition's pins from the committed view: 45 violations left at the channel crossing
+     - +17.3 (clock)
+     - 0
+     - +15.0 (clock, FF)
+     - 1,907 rerouted
+     - 45
+     - n/a
+     - ``rtl_repair.rst``
+   * - flow-repair-3
+     - 00223c0
+     - pfr_top
+     - density 0.70: routed with no violation, final flow report
+     - +53.9
+     - 0
+     - +0.6 (FF, shift)
+     - 1,425 rerouted
+     - 0
+     - see record
+     - ``rtl_repair.rst``
+   * - flow-repair-4
+     - 67eb85a
+     - pfr_top
+     - 30 ps hold margin in the shift sessions, final flow report
+     - +33.2
+     - 0
+     - +17.7 (FF)
+     - 0
+     - 0
+     - see record
+     - ``rtl_repair.rst``

@@ -2,5 +2,5 @@
 [power]
 mode = "func"
 macro_mw.fakeram_256x64 = 3.0
-# each partition at its own whole sign-off run's workload power (132.70 mW in run record-part-1)
-macro_mw.pfr_part = 132.70
+# each partition at its workload power, 136.81 mW in run part-power-1 (its power and drop run on this layout)
+macro_mw.pfr_part = 136.81

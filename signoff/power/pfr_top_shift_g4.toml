@@ -4,4 +4,4 @@
 # run, since its inputs, which change in this slot, drive little more than its input registers.
 [power]
 macro_mw.fakeram_256x64 = 1.11
-macro_mw.pfr_part = 2.21
+macro_mw.pfr_part = 2.19
