@@ -402,3 +402,29 @@ proc open_pin_windows {lef_file layer margin depth} {
   close $channel
   puts "pin windows opened on $layer: [llength $windows] pins, obstruction cut back to $cut"
 }
+
+# Setup repair may remove the buffer that placement put behind an input port, and sign-off
+# wants one between every port and the logic. Each input whose net reaches a pin of another
+# cell than a buffer gets a new buffer in front of those pins. Clock nets are left alone.
+proc restore_port_buffers {buffer_cell} {
+  set restored {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$master isBlock] && ![string match BUF* [$master getName]]} {
+        lappend pins [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
+      }
+    }
+    if {[llength $pins] > 0} {
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name port_buffer -net_name port_buffer_net
+      lappend restored [$term getName]
+    }
+  }
+  puts "port buffers restored: [llength $restored] $restored"
+  return [llength $restored]
+}

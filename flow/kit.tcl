@@ -49,6 +49,7 @@ set scan_swap_map {
   DFFLQNx3 SDFLx3
 }
 set scan_buffer BUFx2_ASAP7_75t_R
+set input_port_buffer BUFx2_ASAP7_75t_R
 
 set filler_cells {}
 foreach flavor {R L SL} {

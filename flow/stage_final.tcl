@@ -8,6 +8,13 @@ read_db eco.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_tree_constraints $sdc_func
 
+# port buffers that repair removed, placed and routed before the fill
+global_route -start_incremental
+if {[restore_port_buffers $input_port_buffer] > 0} {
+  detailed_placement
+}
+global_route -end_incremental
+
 # fill, then a last pass of the router over any wire that a decap cell now touches
 filler_placement $filler_cells
 global_connect
