@@ -96,7 +96,19 @@ module pfr_regfile
     axi_edge_parity <= ~axi_edge_parity;
   end
 
-  handshake_hold_check: assert property (@(posedge core_clk) disable iff ($isunknown(handshake_hold_q))
+  // the check starts once the AXI reset has held the register file for four cycles, because a
+  // random power-up state of the clock unit need not meet it
+  bit [3:0] reset_history = '0;
+  bit hold_check_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[2:0], reset_q === 1'b1};
+    if (&reset_history) begin
+      hold_check_on <= 1'b1;
+    end
+  end
+
+  handshake_hold_check: assert property (@(posedge core_clk) disable iff (!hold_check_on || $isunknown(handshake_hold_q))
     $changed(handshake_hold_q) |=> $stable(axi_edge_parity));
 
   // status copy and message count on the core clock
