@@ -645,9 +645,12 @@ The table of the next section marks each figure that is an estimate.
 Sign-off figures
 ----------------
 
-The figures below come from one clean run of ``make signoff`` from an empty
-build, signoff-clean-6 at commit 644a762 (release 1.1): its whole
-sign-off runs of both levels, its power variants and its flat timing.
+The figures below are those of the layout of release 1.1, from one clean
+run of ``make signoff`` from an empty build, signoff-clean-6 at commit
+644a762: its whole sign-off runs of both levels, its power variants and its
+flat timing. The current layouts, laid out again after the RTL repair, are
+not yet signed off, and their figures from run signoff-clean-9 stand in the
+README's table of targets and in ``runs/signoff_clean.rst`` (Repaired RTL).
 
 .. list-table::
    :header-rows: 1
@@ -791,9 +794,11 @@ sign-off runs of both levels, its power variants and its flat timing.
 Signed off and open
 ~~~~~~~~~~~~~~~~~~~
 
-Both levels are signed off by the clean run signoff-clean-6: SIGNOFF PASS
-for the partition (30 checks passed) and for the top (31 checks passed,
-among them the levels check on the partition's passing run on the same
+The layout of release 1.1 was signed off by the clean run signoff-clean-6.
+The current layouts are not: ``signoff/pending`` lists what the clean run
+signoff-clean-9 left open. In signoff-clean-6 both levels had SIGNOFF PASS,
+the partition with 30 checks passed and the top with 31 checks passed
+(among them the levels check on the partition's passing run on the same
 GDS), the record check comparing their figures with those that an earlier
 run of the same layouts wrote, and SIGNOFF PASS under the release bars at
 both levels. The project's own checks of the same run passed: the targets,

@@ -2,11 +2,15 @@ Mutant survivors
 ================
 
 The mutants check leaves four survivors in the partition's control logic
-(90, 97, 98, 108) and three at the top (0, 2, 94). With the bench of commit
-c54b0c1, run signoff-clean-2 gives 30 of 30 and 16 of 20 in the partition,
-and 28 of 30 and 19 of 20 at the top, the same survivors as before that
-bench. Every count is above the specification's 85% and 70%. The survivors
-stay open, and each is listed here with its study.
+(90, 93, 99, 100) and three at the top (0, 3, 95). With the bench and RTL of
+commit 283d9ce, the CI rehearsal ci-a0c3590 (``.ci/run`` on a fresh clone of
+a0c3590) gives in the partition 30 of 30 and 16 of 20 and the top 28 of 30
+and 19 of 20, and the partition's whole run of signoff-clean-9 the same
+partition survivors. Every count is above the specification's 85% and 70%. The repaired RTL
+moved the draw: 99 and 100 are the earlier 97 and 98 in other banks and
+places, 3 and 95 the earlier 2 and 94, and the earlier 108 is caught now.
+Survivor 93 is new. The survivors stay open, and each is listed here with
+its study.
 
 .. list-table::
    :header-rows: 1
@@ -23,12 +27,12 @@ stay open, and each is listed here with its study.
        builder reaches partition 3
      - ``reset_press``, survives
      - none
-   * - 2
+   * - 3
      - one queue place's clock gate on the inverted clock
      - the place loads half a cycle early with the same data, only while free
      - none
      - none
-   * - 94
+   * - 95
      - update issue allowed during the reset sweep
      - no record reaches a bank queue during the sweep, since the last record
        leaving a lane reaches the partition in the cycle its reset is sampled
@@ -41,17 +45,23 @@ stay open, and each is listed here with its study.
        word is forwarded
      - ``reset_press`` bank probe, survives
      - not closed
-   * - 97, 98
+   * - 93
+     - bank 12's free count with bit 2 inverted in the cycles that commit
+       no beat
+     - from an empty queue the count reads 4 too many, so a beat could
+       overwrite a held place only when more than four of the eight places
+       hold updates. The plain queue behind the places takes one update a
+       cycle, so the places fill only once the bank holds more than 12
+       updates; since the mutant survives, no run of the bench loads bank 12
+       that far. This survivor has no test yet.
+     - none
+     - none
+   * - 99, 100
      - a queue place loads while no beat waits, or while it is not valid
      - only free places reload
      - none
-     - proved by induction on one counter bank, with the merge's invariants
-       proved as a lemma
-   * - 108
-     - the ranker's capture enable always on
-     - idle captures hold total 0, which is never listed
-     - none
-     - proved by induction with ``scan_en`` low, in three steps
+     - proved by induction on one counter bank with ``scan_en`` low, with
+       the merge's invariants proved as a lemma
 
 The bench run ``reset_press`` holds a record on every lane in every cycle
 from a core reset to the first credit (2,216 records), all for the sources
@@ -80,15 +90,17 @@ counterexample, and a run that times out fails.
 
    * - Run
      - Claim
-     - Result (run formal-1, commit 6a45f54, 11 passed and 0 failed in 20 minutes)
+     - Result (run formal-1, commit 6a45f54, 11 passed and 0 failed in 20 minutes; the three bank
+       runs again as formal-2 on the RTL of commit 283d9ce)
    * - ``bank:place3``, ``bank:place4``
-     - survivors 97 and 98 change no macro pin of the bank
-     - both proved (259 s and 129 s)
+     - survivors 99 and 100 (97 and 98 of the earlier draw) change no macro
+       pin of the bank, with ``scan_en`` low
+     - both proved (258 s and 440 s, on the RTL of commit 283d9ce)
    * - ``merge:lemma``
      - the merge's invariants that the bank proofs assume
      - proved (699 s)
    * - ``ranker:capture``, ``ranker:stages``, ``ranker:outputs``
-     - survivor 108 changes no output with ``scan_en`` low
+     - the earlier survivor 108 changes no output with ``scan_en`` low
      - all three proved (2, 16 and 46 s)
    * - the five control runs
      - each ends in a counterexample

@@ -32,7 +32,8 @@ Faults and tests
      - ``workload`` (16,384 cycles at 16 banks, 20,480 at 8 banks)
      - 8 banks, every seed tried: 7.961 to 7.991 records a cycle; 16 banks:
        seed 46 of seeds 1 to 60 (7.999)
-     - 8.000 at both bank counts
+     - 8.000 at both bank counts, no lane cycle without a credit, on
+       seeds 1 to 31 of each
 
 Causes and fixes
 ----------------
@@ -84,3 +85,17 @@ Layout
    * - flow-repair-4
      - shift sessions of the top repair hold with a 30 ps margin
      - top flow SS setup +33.2 ps, FF hold +17.7 ps
+   * - flow-repair-5
+     - the final stage restores the buffer of each input port that setup
+       repair removed (``rec_valid[0]``, ``[3]`` and ``[4]`` in the
+       partition, which the electrical check of signoff-clean-8 found)
+     - partition SS setup +27.0 ps, FF hold +9.1 ps; top +38.3 ps and
+       +15.1 ps; the partition's timing models and the top's spare list and
+       chains renewed in ``views/``
+
+Two clean runs were stopped before the one that signed off. signoff-clean-7
+(commit 8c9046e) stopped after the layouts, since the built partition
+models, spare lists and chains differed from the committed views, which the
+rebuilt check compares. signoff-clean-8 (commit 82fa593, views renewed)
+stopped when the partition's electrical check failed on the three port
+buffers.

@@ -635,3 +635,91 @@ macros. A record of each row sits beside this table.
      - 0
      - see record
      - ``rtl_repair.rst``
+   * - part-power-1
+     - 83bc901
+     - pfr_part
+     - ``--only power,ir`` under the greedy workload: 136.81 mW, drop 0.320%; the top's functional variant counts it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``rtl_repair.rst``
+   * - part-slot-1
+     - 83bc901
+     - pfr_part
+     - ``-D load=shift_slot --only power,ir``: 75.31 mW over the 2 ns slot, drop 0.156%, leakage 2.19 mW; the top's slot variants count it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``rtl_repair.rst``
+   * - signoff-clean-7
+     - 8c9046e
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record``, stopped after the layouts: the built partition views, spare lists and chains differed from the committed ones, which the rebuilt check would fail
+     - +27.0, +33.2 (flow)
+     - 0
+     - +9.1, +17.7 (flow, FF)
+     - 0
+     - 0
+     - n/a
+     - ``signoff_clean.rst``
+   * - signoff-clean-8
+     - 82fa593
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record``, stopped 45 min into the partition's whole run: its electrical check failed ``port_buffers`` (``rec_valid[0]``, ``[3]`` and ``[4]`` met logic with no buffer), since the route stage's setup repair had removed their port buffers
+     - +27.0, +33.2 (flow)
+     - 0
+     - +9.1, +17.7 (flow, FF)
+     - 0
+     - 0
+     - n/a
+     - ``signoff_clean.rst``
+   * - flow-repair-5
+     - d2e95b9
+     - both
+     - port buffers restored in the final stage, final flow reports, views renewed
+     - +27.0, +38.3
+     - 0
+     - +9.1, +15.1 (FF)
+     - 0
+     - 0
+     - see record
+     - ``rtl_repair.rst``
+   * - signoff-clean-9
+     - 4c6d647
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build: partition SIGNOFF FAIL (gatesim, an assertion at power-up), targets, floorplan-check and spare-reach failed; see record
+     - +33.3, see record
+     - 0
+     - +9.0, see record
+     - 0
+     - 0
+     - see record
+     - ``signoff_clean.rst``
+   * - gatesim-part-1
+     - 7f76634
+     - pfr_part
+     - ``--only gatesim`` on the build of signoff-clean-9 with the assertion starting after the reset: 24 of 24 passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``signoff_clean.rst``
+   * - gatesim-top-1
+     - 7f76634
+     - pfr_top
+     - ``--only gatesim`` on the build of signoff-clean-9: 24 of 24 passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``signoff_clean.rst``

@@ -371,3 +371,48 @@ the slot run"). The spare maps in ``runs/pictures`` were drawn after the run
 from its build by ``make spare-maps`` (commit eebc3a3), which the run's
 commit did not yet have.
 
+
+Repaired RTL
+------------
+
+The RTL repair of ``rtl_repair.rst`` laid both levels out again. Three clean
+runs of ``make signoff SIGNOFF_ARGS=--record`` started on fresh clones with
+empty builds. signoff-clean-7 (8c9046e) and signoff-clean-8 (82fa593) were
+stopped, the first after the layouts because the committed views no longer
+matched, the second when the partition's electrical check failed on three
+port buffers. signoff-clean-9 ran on commit 4c6d647 from 00:26.
+
+The partition's whole run ended in SIGNOFF FAIL, 28 passed, with gate-level
+simulation failing every run of the bench from the random starts and from
+all ones::
+
+    fail synth/test=workload: fails from seed1, seed3, ones: %Error: pfr_regfile.sv:99:
+      Assertion failed in pfr_tb.dut.u_regfile.handshake_hold_check: 'assert' failed.
+
+The assertion fired at 2 ns, before the synchronizers had flushed the clock
+unit's random power-up state. Commit 7f76634 starts it after four cycles of
+AXI reset. Both levels synthesize to the same netlists as at 4c6d647, so the
+layouts of signoff-clean-9 are those of 7f76634. Gate-level simulation alone
+(``--only gatesim``) at 7f76634 on the build of signoff-clean-9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Result
+   * - ``pfr_top``
+     - gatesim-top-1
+     - PASS, 24 of 24 items, 553 s
+   * - ``pfr_part``
+     - gatesim-part-1
+     - PASS, 24 of 24 items, 1206 s
+
+Figures of the partition's whole run in signoff-clean-9: functional setup
++33.3 ps and shift setup +91.9 ps at SS, hold +9.0 ps at FF, 136.81 mW and
+0.320% drop under the workload, 56,426 cells synthesized and 67,852 placed,
+clock pin slew 30.8 ps at TT, mutants 30 of 30 and 16 of 20, lines and
+branches 100%. Its record wrote 32 figures to ``runs/signoff.csv``. The
+variants and the project's checks of the same run:
+
+@@STEPS@@
