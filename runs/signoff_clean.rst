@@ -415,4 +415,52 @@ clock pin slew 30.8 ps at TT, mutants 30 of 30 and 16 of 20, lines and
 branches 100%. Its record wrote 32 figures to ``runs/signoff.csv``. The
 variants and the project's checks of the same run:
 
-@@STEPS@@
+From ``build/signoff_clean/summary.txt``, without the variants' verdict
+lines and the cross-check's file lines (2 h 3 min, 00:26 to 02:29)::
+
+    PASS flow-part                    352 s
+    PASS views-part                   4 s
+    PASS flow-top                     671 s
+    PASS views-top                    13 s
+    FAIL signoff-part                 3409 s
+                                      SIGNOFF FAIL pfr_part (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, levels, faults, record
+                                      func setup +0.0333 ns at SS, shift setup +0.0919 ns at SS, hold +0.0090 ns, 136.81 mW, drop 0.320%, die 30053 um2
+    PASS part-shift                   1977 s
+                                      16.99 mW, drop 0.031%
+    PASS shift_slot_pfr_part          2210 s
+                                      75.31 mW, drop 0.156%
+    PASS shift_slot_load              0 s
+                                      frame run: 16.99 mW (2.20 mW leakage), drop 0.031% over 10 ns
+                                      PASS shift_slot_load
+    PASS flow-results                 0 s
+    PASS xprop-netlist                7 s
+    PASS shift-sim                    32 s
+    PASS flat-timing                  1444 s
+    PASS shift-hold                   1500 s
+    FAIL targets                      1 s
+    FAIL floorplan-check              8 s
+    PASS bump-sources                 6 s
+    PASS equivalence                  43 s
+    FAIL spare-reach                  10 s
+    FAIL signoff-top                  3250 s
+                                      SIGNOFF FAIL pfr_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, faults, record
+                                      func setup +0.0255 ns at SS, shift setup +0.1265 ns at SS, hold +0.0077 ns, 589.63 mW, drop 1.683%, die 155127 um2
+    PASS top-shift-g0                 789 s
+                                      301.90 mW, drop 0.766%
+    PASS top-shift-g1                 809 s
+                                      301.94 mW, drop 0.766%
+    PASS top-shift-g2                 844 s
+                                      301.90 mW, drop 0.766%
+    PASS top-shift-g3                 827 s
+                                      301.92 mW, drop 0.766%
+    PASS top-shift-g4                 855 s
+                                      28.12 mW, drop 0.561%
+    PASS pictures                     32 s
+    PASS views                        5 s
+    signoff: 21 passed, 5 failed, 0 open in signoff/pending
+
+The runs rewrote ``runs/signoff.csv`` (32 figures of the partition, 35 of
+the top); it is committed as the record of the current layouts, which the
+assertion fix of 7f76634 leaves as they are. The targets, floorplan and
+spare checks failed as ``signoff/pending`` lists. The spare step stopped at
+the partition, so the top's spare reach was not measured in this run.

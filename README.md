@@ -9,62 +9,75 @@ list back as a 128-bit feedback message. It also stores the lists that
 remote leaves send and answers steering lookups against them. The top
 level `pfr_top` holds the lanes, dispatch, feedback builder, list store,
 steering, an AXI4-Lite register file and the clock and test unit with its
-staggered shift clocks. The design has 208,662 cells over both levels and
+staggered shift clocks. The design has 238,164 cells over both levels and
 68 macros.
 
-![Top level: four partitions, the east macro band, the keep-out and the M8 and M9 mesh (run signoff-clean-6)](runs/pictures/pfr_top_small.png)
+![Top level: four partitions, the east macro band, the keep-out and the M8 and M9 mesh (run signoff-clean-9)](runs/pictures/pfr_top_small.png)
 
 ## State
 
-Release 1.1 makes both bases ready for a metal-only ECO: each level carries
-spare cells (650 in the partition, 221 at the top), and a scripted stage
-changes connections on the routed database onto them
-(`doc/release_1.1.rst`). Both levels are signed off by one clean run of
-`make signoff` from an empty build (run signoff-clean-6, commit 644a762):
-SIGNOFF PASS for the partition (30 checks passed) and for the top (31
-checks passed), with the record check comparing their figures against
-`runs/signoff.csv` as an earlier run of the same layouts wrote it, and SIGNOFF
-PASS under the release bars at both levels (`--release`). Every project
-check of that run passes, the metal-only rehearsals and the spare checks
-among them, and every power variant passes its drop limit. `signoff/pending`
-is empty, so nothing is open at the release commit. The run is recorded in
-`runs/signoff_clean.rst`, the spares' cost in `runs/spares.rst` and the
-rehearsals in `runs/eco_rehearsal.rst`.
+The RTL has been repaired for three faults: the AXI handshake outputs
+after a power-up or both resets, the lane credits after a one-cycle core
+reset, and the sustained rate of 8 records a cycle, which an 8-update bank
+queue did not keep. Each fault has a bench test that failed on the earlier
+RTL (`runs/rtl_repair.rst`). Both levels were laid out again, and the clean
+run signoff-clean-9 (commit 4c6d647, `make signoff SIGNOFF_ARGS=--record`
+from an empty build) judged them. The partition's whole run ended in
+SIGNOFF FAIL with 28 checks passed and gate-level simulation failed: the
+register file's new handshake assertion fired 2 ns into every run from a
+random start, before the reset had acted. The assertion now starts after
+four cycles of AXI reset (commit 7f76634), which leaves both netlists as
+they were, and gate-level simulation alone at that commit on the same
+layouts passes at both levels (24 of 24 items each, runs gatesim-part-1 and
+gatesim-top-1). The top's whole run passed 29 checks and failed only the levels check, which reads the partition's verdict. Three of the project's own checks failed as well: the top's hold buffers (10.8% of its cell area, at most 7%), the partition's starting utilization (69.5% against the plan's 63%) and the reach of the partition's spare cells (35.7 um against 30). The design is therefore not signed off at the
+current commit: a whole clean run at 7f76634 or later is still to run, and
+`signoff/pending` lists both levels and the three project checks with their
+figures. The runs are
+recorded in `runs/signoff_clean.rst` and the repair in `runs/rtl_repair.rst`.
+Spare cells stand in both levels (650 in the partition, 221 at the top) for
+metal-only changes. The two metal-only rehearsals of release 1.1 name nets
+of that layout and run at commit 54ce8ef.
 
 Mutant survivors remain (four in the partition's control logic, three at the
 top), with their study and the proofs of `make formal` in
-`runs/mutant_survivors.rst`. The RTL is frozen at commit d107ac9, and a
-later RTL change needs a reason from a report, a review or a failing test.
+`runs/mutant_survivors.rst`. The RTL was frozen at commit d107ac9 and last
+changed at commits 283d9ce (the three faults above) and 7f76634 (the
+assertion), and a later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures are from run signoff-clean-6 (commit 644a762) unless a row names
-another run. Slack is at SS with 5% OCV and the specification's uncertainty.
+Figures are from run signoff-clean-9 (commit 4c6d647, the layouts of the
+current commit) unless a row names another run. Slack is at SS with 5% OCV
+and the specification's uncertainty. Rows marked open stand in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, partition | 741 ps, setup and hold clean at SS and FF | setup +15.6 ps func (bank 11's read data into its port register), +74.1 ps shift; hold +9.5 ps at FF | signoff-clean-6 |
-| Core clock, top | 741 ps | setup +45.2 ps func (`rec_data[0]` into lane 0), +65.3 ps shift; hold +11.7 ps func and +7.3 ps shift (`scan_in[23]` into `u_part2`) at FF | signoff-clean-6 |
-| Flat timing across the hierarchy | clean | func setup +13.5 ps, hold +9.2 ps at FF (`rec_data[137]` into lane 2); shift setup +62.9 ps, hold +9.4 ps at FF; group 4's clock select against its own pulse fall +506.8 ps at FF, +932.7 ps at SS | signoff-clean-6 |
-| Throughput | 8 records a cycle | 8.000 | signoff-clean-6 (bench) |
-| List interval | 16 cycles at 16 banks | 16.000 | signoff-clean-6 (bench) |
-| Cells, partition | 98,200 (the specification's limit), 49,100 planned (`doc/plan.rst`) | 49,096 synthesized, 59,613 placed with 650 spares | signoff-clean-6 |
-| Cells, top's own | 25,000 (the specification's limit), 12,500 planned | 12,453 synthesized, 20,245 placed with 221 spares | signoff-clean-6 |
-| Die area | 30,054 um2 partition, 155,130 um2 top (goals) | 30,053.3 and 155,127.3 um2 | signoff-clean-6 |
-| SLVT share | at most 32% of cells | 10.0% partition, 10.0% top | signoff-clean-6 (targets) |
-| Hold buffers | under 7% of cell area | 3.2% partition, 5.7% top | signoff-clean-6 (targets) |
-| Core clock skew across the hierarchy | 120 ps | 73.6 ps over every register of both levels, flat at SS | signoff-clean-6 (targets) |
-| Skew within a shift group | 60 ps | 41.6 ps partition, 41.5 ps top group 4, common-path pessimism removed (50.1 and 68.3 ps without) | signoff-clean-6 (targets) |
-| Static IR drop, partition | 0.6% | 0.306% functional; 0.149% over the 2 ns shift slot (67.96 mW, `runs/shift_slot.rst`); 0.031% over a 10 ns frame | signoff-clean-6 |
-| Static IR drop, top | 1.8% | 1.679% VDD, 1.234% VSS functional; 0.687% VDD, 0.617% VSS in shift slots 0 to 3 and 0.570% in slot 4 | signoff-clean-6 |
-| Clock pin slew at TT | 60 ps | 31.0 ps partition, 34.0 ps top | signoff-clean-6 |
-| Shift through every chain | passes on the final netlists | 66,124 scan outputs over 3,881 shifts a group, no mismatch | signoff-clean-6 |
-| Shift-mode hold at FF, flat | clean | +9.4 ps within a group, +23.6 ps on the test wiring, +169.5 ps at the partition edges (`runs/shift_hold.rst`) | signoff-clean-6 |
-| Equivalence with the RTL | proved | 1,779 points partition, 1,166 top | signoff-clean-6 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; mutants 30 of 30 and 16 of 20 partition, 28 of 30 and 19 of 20 top | signoff-clean-6 |
-| Spare cells | about 1% of the placed cell area, every kind within reach | 83.83 um2 (0.94%) partition, 28.50 um2 (1.04%) top; farthest row site from a spare of each kind 28.6 um and 57.1 um | signoff-clean-6 (spare-reach) |
-| Metal-only rehearsals | no cell added, removed, moved or resized | 0, 0, 0, 0 at both levels; 5 and 9 nets rerouted; directed tests fail on the bases and pass on the variants (`runs/eco_rehearsal.rst`) | eco-top-1, eco-part-2 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, whole with the record compared and under the release bars; nothing pending | signoff-clean-6 |
+| Core clock, partition | 741 ps, setup and hold clean at SS and FF | setup +33.3 ps func, +91.9 ps shift; hold +9.0 ps at FF | signoff-clean-9 |
+| Core clock, top | 741 ps | setup +25.5 ps func, +126.5 ps shift; hold +7.7 ps func and shift at FF | signoff-clean-9 |
+| Flat timing across the hierarchy | clean | func setup +28.7 ps, hold +9.1 ps at FF; shift setup +121.2 ps, hold +9.1 ps at FF; group 4's clock select against its own pulse fall +360.5 ps at FF, +679.1 ps at SS | signoff-clean-9 |
+| Throughput | 8 records a cycle | 8.000 at 16 banks (16,384 cycles, 131,072 records) and 8.000 at 8 banks (20,480 cycles, 163,840 records), no lane ever short of a credit | signoff-clean-9 (bench, 16 banks); ci-a0c3590 (bench-banks8) |
+| List interval | 16 cycles at 16 banks | 16.000 (32.000 at 8 banks) | signoff-clean-9 (bench); ci-a0c3590 |
+| Cells, partition | 98,200 (the specification's limit), 56,500 planned (`doc/plan.rst`) | 56,426 synthesized, 67,852 placed with 650 spares | signoff-clean-9 |
+| Cells, top's own | 25,000 (the specification's limit), 12,700 planned | 12,667 synthesized, 22,629 placed with 221 spares | signoff-clean-9 |
+| Die area | 30,054 um2 partition, 155,130 um2 top (goals) | 30,053.3 and 155,127.3 um2 | signoff-clean-9 |
+| Starting utilization, partition | 63% planned at first synthesis | 69.5%, open (`signoff/pending`) | signoff-clean-9 (floorplan-check) |
+| SLVT share | at most 32% of cells | 9.7% partition, 8.2% top | signoff-clean-9 (targets) |
+| Hold buffers | under 7% of cell area | 3.0% partition, 10.8% top, open (`signoff/pending`) | signoff-clean-9 (targets) |
+| Core clock skew across the hierarchy | 120 ps | 85.0 ps over every register of both levels, flat at SS | signoff-clean-9 (targets) |
+| Skew within a shift group | 60 ps | 44.5 ps partition, 43.6 ps top group 4, common-path pessimism removed (53.3 and 69.7 ps without) | signoff-clean-9 (targets) |
+| Static IR drop, partition | 0.6% | 0.320% functional (136.81 mW); 0.156% over the 2 ns shift slot (75.31 mW); 0.031% over a 10 ns frame | signoff-clean-9 |
+| Static IR drop, top | 1.8% | 1.683% functional (589.63 mW); 0.766% in shift slots 0 to 3 and 0.561% in slot 4 | signoff-clean-9 |
+| Clock pin slew at TT | 60 ps | 30.8 ps partition, 29.5 ps top | signoff-clean-9 |
+| Shift through every chain | passes on the final netlists | 90,308 scan outputs over 5,177 shifts a group, no mismatch | signoff-clean-9 |
+| Shift-mode hold at FF, flat | clean | +9.1 ps within groups 0 to 3, +16.0 ps within group 4 (`runs/shift_hold.rst`) | signoff-clean-9 |
+| Equivalence with the RTL | proved | 2,163 points partition, 1,166 top | signoff-clean-9 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; mutants 30 of 30 and 16 of 20 partition, 28 of 30 and 19 of 20 top | signoff-clean-9 |
+| Gate-level simulation | every run, every start | partition failed in signoff-clean-9 on an assertion at power-up, open; both levels 24 of 24 at commit 7f76634 on the same layouts | gatesim-part-1, gatesim-top-1 |
+| Spare cells | about 1% of the placed cell area, every kind within reach | farthest row site from a spare of each kind 35.7 um partition (bound 30 um), open; top not measured in this run, since the step stopped at the partition | signoff-clean-9 (spare-reach) |
+| Metal-only rehearsals | no cell added, removed, moved or resized | 0, 0, 0, 0 at both levels on the layout of release 1.1; not run on the current layout (`runs/eco_rehearsal.rst`) | eco-top-1, eco-part-2 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: SIGNOFF FAIL at both levels, the partition on gatesim (mended at 7f76634, gatesim alone then passes) and the top on the levels check, which reads the partition's verdict; the top's other 29 checks and the partition's other 28 passed | signoff-clean-9 |
 
 The top's shift slots 0 to 3 count all four partitions at the partition's
 slot load at once, although only one partition pulses in each slot, so the
@@ -141,9 +154,8 @@ then runs, three steps side by side:
   shift simulation through every chain of every group, flat timing in both
   modes at SS and FF, the shift-mode hold report by crossing, the targets
   check, the floorplan check, the bump sources check, equivalence with
-  the RTL, the reach of the spare cells and the refusal of a lost or used
-  spare, and the metal-only rehearsals with their directed tests
-  (`make eco-rehearsal`);
+  the RTL, and the reach of the spare cells and the refusal of a lost or
+  used spare;
 - the layout pictures, the drop maps and the hand-off views.
 
 It prints one summary (`build/signoff_clean/summary.txt`) and exits non-zero
@@ -152,9 +164,12 @@ hours, and `SIGNOFF_RELEASE=1` adds a run of each level under the release
 bars, judged with the rest. `make final gds` builds both levels, `make
 place` stops at placement and `make synth` only synthesizes.
 
-`make eco-rehearsal` rebuilds the two metal-only rehearsals from a built
-base, and `make eco-signoff` judges them with their own sign-off
-configurations (`doc/integration.rst`, Metal-only changes).
+The two metal-only rehearsals in `eco/` change the layout of release 1.1:
+their change lists name nets and spares of that layout, so they run at
+commit 54ce8ef and no longer on the current layout, and no CI or sign-off
+step runs them. There `make eco-rehearsal` rebuilds them from a built base
+and `make eco-signoff` judges them with their own sign-off configurations
+(`doc/integration.rst`, Metal-only changes).
 
 `make formal` runs the induction proofs of three mutant survivors with the
 open formal tools (about 20 minutes on one thread), and is not part of
