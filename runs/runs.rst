@@ -723,3 +723,14 @@ macros. A record of each row sits beside this table.
      - n/a
      - n/a
      - ``signoff_clean.rst``
+   * - whole-part-1
+     - 7f76634
+     - pfr_part
+     - whole sign-off run on the build of signoff-clean-9 (same netlists and layout): SIGNOFF PASS, 29 passed
+     - +33.3
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``signoff_clean.rst``

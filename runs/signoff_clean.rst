@@ -407,6 +407,10 @@ layouts of signoff-clean-9 are those of 7f76634. Gate-level simulation alone
    * - ``pfr_part``
      - gatesim-part-1
      - PASS, 24 of 24 items, 1206 s
+   * - ``pfr_part``
+     - whole-part-1, the whole run with ``--record``
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, levels,
+       faults, record
 
 Figures of the partition's whole run in signoff-clean-9: functional setup
 +33.3 ps and shift setup +91.9 ps at SS, hold +9.0 ps at FF, 136.81 mW and

@@ -29,7 +29,9 @@ random start, before the reset had acted. The assertion now starts after
 four cycles of AXI reset (commit 7f76634), which leaves both netlists as
 they were, and gate-level simulation alone at that commit on the same
 layouts passes at both levels (24 of 24 items each, runs gatesim-part-1 and
-gatesim-top-1). The top's whole run passed 29 checks and failed only the levels check, which reads the partition's verdict. Three of the project's own checks failed as well: the top's hold buffers (10.8% of its cell area, at most 7%), the partition's starting utilization (69.5% against the plan's 63%) and the reach of the partition's spare cells (35.7 um against 30). The design is therefore not signed off at the
+gatesim-top-1), and a whole run of the partition at that commit on the
+build of signoff-clean-9 gave SIGNOFF PASS with 29 checks passed (run
+whole-part-1). The top's whole run passed 29 checks and failed only the levels check, which reads the partition's verdict. Three of the project's own checks failed as well: the top's hold buffers (10.8% of its cell area, at most 7%), the partition's starting utilization (69.5% against the plan's 63%) and the reach of the partition's spare cells (35.7 um against 30). The design is therefore not signed off at the
 current commit: a whole clean run at 7f76634 or later is still to run, and
 `signoff/pending` lists both levels and the three project checks with their
 figures. The runs are
