@@ -136,6 +136,17 @@ proc insert_spares {pitch_x pitch_y min_row_length} {
   puts [format "spares: %d cells in %d clusters, %.2f um2" $count [expr {$count / ([llength $spare_kinds] / 2)}] $area]
 }
 
+# Once legal, the clusters hold their places: the repairs that follow place cells again
+# and had carried clusters up to 15 um from their tiles, out of reach of the sites between.
+proc hold_spares {} {
+  set count 0
+  foreach inst [spare_instances] {
+    $inst setPlacementStatus FIRM
+    incr count
+  }
+  puts "spares: $count cells held in place"
+}
+
 proc spare_instances {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -32,6 +32,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+hold_spares
 
 estimate_parasitics -placement
 report_design_area
