@@ -8,6 +8,9 @@ read_views FF
 read_db $::env(STAGE_IN).odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_tree_constraints $sdc_func
+if {[llength [info procs hold_session_constraints]] > 0} {
+  hold_session_constraints $sdc_func
+}
 
 if {[string match clock* $::env(STAGE_IN)]} {
   estimate_parasitics -placement

@@ -88,10 +88,20 @@ set setup_margin 5
 set hold_margin 15
 
 # The partitions' scan inputs need about 95 ps of hold at their pins, and their port paths
-# lost up to 15 ps between the repair's estimate and the routed extraction, so the shift
-# sessions repair hold with a larger margin.
-if {[string match *shift* [file tail $sdc_func]]} {
-  set hold_margin 30
+# lost up to 15 ps between the repair's estimate and the routed extraction. The shift
+# sessions therefore read those inputs 15 ps early, so that their paths alone are repaired
+# with 15 ps more than the margin; a larger margin on every shift path had doubled the
+# hold buffers.
+set partition_scan_groups {0 1 2 3}
+set partition_scan_hold_extra 15
+proc hold_session_constraints {sdc} {
+  if {![string match *shift* [file tail $sdc]]} return
+  foreach group $::partition_scan_groups {
+    set first [expr {8 * $group}]
+    set ports [get_ports [lmap chain {0 1 2 3 4 5 6 7} { format scan_in\[%d\] [expr {$first + $chain}] }]]
+    set_input_delay {*}[at_mean_arrival shift_g$group] -min [expr {-$::partition_scan_hold_extra}] $ports
+  }
+  puts "hold session: scan inputs of groups $::partition_scan_groups read $::partition_scan_hold_extra ps early"
 }
 
 # Sign-off's extraction reads more wire capacitance than the flow's, and took
