@@ -52,9 +52,14 @@ its study.
        overwrite a held place only when more than four of the eight places
        hold updates. The plain queue behind the places takes one update a
        cycle, so the places fill only once the bank holds more than 12
-       updates; since the mutant survives, no run of the bench loads bank 12
-       that far. This survivor has no test yet.
-     - none
+       updates. The refill of ``queue_full`` loaded two banks at a time with
+       12 updates each, and the other full bank held each beat back, which
+       hid the wrong count.
+     - ``queue_full`` now refills one bank at a time with as many updates
+       as the places and the plain queue hold (16 at 16 banks). With the
+       mutant on, in the mutant netlist of signoff-clean-9, it fails with
+       25 errors, the first being path 12 missing from leaf 82's list in
+       window 82, and it passes with no mutant on.
      - none
    * - 99, 100
      - a queue place loads while no beat waits, or while it is not valid

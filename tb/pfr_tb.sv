@@ -26,7 +26,7 @@ module pfr_tb;
   localparam real SLOT_LEAD_NS = 0.5;
   localparam real SHORT_LEAD_NS = 0.05;
   localparam real SHORT_PULSE_NS = 0.1;
-  localparam int REFILL_UPDATES = 12;
+  localparam int REFILL_UPDATES = pfr_pkg::BANK_QUEUE_DEPTH + pfr_pkg::BACK_QUEUE_DEPTH;
   localparam int PRESS_SOURCES = 16;
   localparam int PROBE_BANK = 10;
   localparam int RATE_CYCLES = (NUM_BANKS == 16) ? 16384 : 20480;
@@ -2014,10 +2014,12 @@ module pfr_tb;
     traffic_mode = TRAFFIC_UNIFORM;
   endtask
 
-  // After its flood the partition's banks are filled again, two at a time, with more updates than
-  // a bank queue holds. A queue whose room count went wrong while beats waited on other banks in
-  // the flood then takes an update into a held place and loses it. Each update is two unmarked
-  // records of one entry in one cycle, which the minimum total of 2 lists, so a lost update shows.
+  // After its flood the partition's banks are filled again, one at a time, with as many updates as
+  // the places of a bank queue and the plain queue behind them hold. A queue whose room count went
+  // wrong while beats waited then takes an update into a held place and loses it. Every beat of the
+  // refill goes to one bank, because a second full bank would hold the beat back and hide the wrong
+  // count. Each update is two unmarked records of one entry in one cycle, which the minimum total
+  // of 2 lists, so a lost update shows.
   task automatic refill();
     directed_t item;
     longint limit;
@@ -2026,8 +2028,8 @@ module pfr_tb;
     for (int step = 0; step < NUM_BANKS * REFILL_UPDATES; step++) begin
       int bank;
       int index;
-      bank = step / (2 * REFILL_UPDATES) + NUM_BANKS / 2 * (step % 2);
-      index = step / 2 % REFILL_UPDATES;
+      bank = step / REFILL_UPDATES;
+      index = step % REFILL_UPDATES;
       item.leaf = queue_leaves[(5 * bank + index) % FLOOD_LEAVES];
       item.path = 16 * (bank % 4) + bank;
       refill_plan.push_back(item);
