@@ -1,6 +1,6 @@
 # last setup, slew and hold repairs on the extracted routes, then an incremental route
 if {[llength [info procs repair_on_routes]] > 0} {
-  repair_on_routes 0 $hold_margin
+  repair_on_routes $setup_margin $hold_margin
 } else {
   read_routed_parasitics eco_repair.spef
   global_route -start_incremental
