@@ -719,12 +719,14 @@ hold the lanes and dispatch, the east band with the feedback builder and list
 store, the south region with steering and the north region with the
 register file and the clock and test unit.
 
-The farthest row site from a spare of any kind is 28.6 um in the partition
+The farthest row site from a spare of any kind is 28.7 um in the partition
 and 57.1 um at the top, Manhattan, as ``scripts/spare_reach.py`` measures
 them on the routed DEF. ``make signoff`` holds them to 30 um and 60 um.
 
 Spares are created after the timing-driven global placement and legalized
-with the design. The gates and tie cells carry ``dont_touch``, so that no
+with the design, and are then fixed in place. The later repairs place cells
+again, and clusters that stayed movable drifted up to 15 um from their
+tiles in the denser partition. The gates and tie cells carry ``dont_touch``, so that no
 repair sizes, buffers or removes them. The flip-flops stay free, since the
 tree builder stops at a ``dont_touch`` flip-flop, and their clock pin is tied
 low like their other inputs, so no spare hangs on a clock, scan or reset
