@@ -1,16 +1,17 @@
 Mutant survivors
 ================
 
-The mutants check leaves four survivors in the partition's control logic
-(90, 93, 99, 100) and three at the top (0, 3, 95). With the bench and RTL of
-commit 283d9ce, the CI rehearsal ci-a0c3590 (``.ci/run`` on a fresh clone of
-a0c3590) gives in the partition 30 of 30 and 16 of 20 and the top 28 of 30
-and 19 of 20, and the partition's whole run of signoff-clean-9 the same
-partition survivors. Every count is above the specification's 85% and 70%. The repaired RTL
-moved the draw: 99 and 100 are the earlier 97 and 98 in other banks and
-places, 3 and 95 the earlier 2 and 94, and the earlier 108 is caught now.
-Survivor 93 is new. The survivors stay open, and each is listed here with
-its study.
+The mutants check leaves three survivors in the partition's control logic
+(90, 99, 100) and three at the top (0, 3, 95). With the bench of commit
+cde00a8 and the RTL of commit 283d9ce, the CI rehearsal ci-9bf429f
+(``.ci/run`` on a fresh clone of 9bf429f with an empty HOME) gives in the
+partition 30 of 30 and 17 of 20 and the top 28 of 30 and 19 of 20. Every
+count is above the specification's 85% and 70%. The repaired RTL moved the
+draw: 99 and 100 are the earlier 97 and 98 in other banks and places, 3 and
+95 the earlier 2 and 94, and the earlier 108 is caught now. Survivor 93,
+which the repaired RTL brought, is caught since commit cde00a8 by a longer
+refill in ``queue_full``. The survivors stay open, and each is listed here
+with its study.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,8 @@ RTL repair of the AXI reset, the short core reset and the sustained rate
 
 Three faults of the RTL were mended in one change (commit 283d9ce), each
 with a bench test added first (commit fa273fd) that fails on the earlier
-RTL, and both levels were laid out again and signed off by one clean run.
+RTL, and both levels were laid out again and signed off by the clean run
+signoff-clean-10.
 
 Faults and tests
 ----------------
@@ -92,10 +93,28 @@ Layout
      - partition SS setup +27.0 ps, FF hold +9.1 ps; top +38.3 ps and
        +15.1 ps; the partition's timing models and the top's spare list and
        chains renewed in ``views/``
+   * - flow-repair-6
+     - spare cells fixed in place once legal; the top's shift sessions keep
+       the 15 ps margin and read the partitions' scan inputs 15 ps early
+     - partition spare reach 28.7 um (35.7 in signoff-clean-9), but sign-off
+       setup +10.4 ps and flow setup +3.2 ps on the ranker's divider paths;
+       top hold buffers 3.8% of cell area (10.8%), 268 in the clock stage's
+       shift session (3,358), sign-off shift hold at FF +7.2 ps on
+       ``scan_in[11]`` into ``u_part1``
+   * - flow-repair-7
+     - the partition's ECO stage repairs setup on routes to the 5 ps margin
+     - partition sign-off setup +17.3 ps, hold +8.9 ps at FF, 136.94 mW and
+       0.307% drop (part-power-2), 75.52 mW over the shift slot
+       (part-slot-2); top sign-off setup +20.9 ps, hold +13.5 ps at FF, hold
+       buffers 3.3%; flat functional setup +12.8 ps, hold +9.0 ps at FF
 
-Two clean runs were stopped before the one that signed off. signoff-clean-7
+Four clean runs followed the repair (``signoff_clean.rst``). signoff-clean-7
 (commit 8c9046e) stopped after the layouts, since the built partition
 models, spare lists and chains differed from the committed views, which the
 rebuilt check compares. signoff-clean-8 (commit 82fa593, views renewed)
 stopped when the partition's electrical check failed on the three port
-buffers.
+buffers. signoff-clean-9 (commit 4c6d647) ended with the partition's
+gate-level simulation failing on an assertion at power-up and the targets,
+floorplan and spare checks failing. Commit 7f76634 mended the assertion, and
+flow-repair-6 and flow-repair-7 the hold buffers and the spare reach. signoff-clean-10 (commit 9bf429f) signed off both levels,
+with the partition's starting utilization left open.

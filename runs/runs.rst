@@ -734,3 +734,69 @@ macros. A record of each row sits beside this table.
      - 0
      - n/a
      - ``signoff_clean.rst``
+   * - flow-repair-6
+     - 8786e40
+     - both
+     - spare cells fixed once legal, the top's partition scan inputs alone repaired with the larger hold margin; layouts and ``--only timing``
+     - +10.4, +21.1
+     - 0
+     - +8.9, +7.5 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``rtl_repair.rst``
+   * - flow-repair-7
+     - 57468c8
+     - both
+     - the partition's ECO stage repairs setup to the 5 ps margin; layouts, ``--only timing`` and flat timing
+     - +17.3, +20.9
+     - 0
+     - +8.9, +13.5 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``rtl_repair.rst``
+   * - part-power-2
+     - 57468c8
+     - pfr_part
+     - ``--only power,ir`` under the greedy workload: 136.94 mW, drop 0.307%; the top's functional variant counts it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``rtl_repair.rst``
+   * - part-slot-2
+     - 57468c8
+     - pfr_part
+     - ``-D load=shift_slot --only power,ir``: 75.52 mW over the 2 ns slot, drop 0.133%, leakage 2.19 mW; the top's slot variants count it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``rtl_repair.rst``
+   * - signoff-clean-10
+     - 9bf429f
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build: SIGNOFF PASS at both levels (29 and 30 passed); 25 steps passed, floorplan-check open (partition starting utilization 69.5%)
+     - +17.3, +20.9
+     - 0
+     - +8.9, +13.5 (FF)
+     - 0
+     - 0
+     - see record
+     - ``signoff_clean.rst``
+   * - ci-9bf429f
+     - 9bf429f
+     - both
+     - ``.ci/run`` on a fresh clone with an empty HOME: 12 of 12 steps passed in 25 min; partition mutants 30 of 30 and 17 of 20, top 28 of 30 and 19 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutant_survivors.rst``

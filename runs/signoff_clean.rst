@@ -468,3 +468,113 @@ the top); it is committed as the record of the current layouts, which the
 assertion fix of 7f76634 leaves as they are. The targets, floorplan and
 spare checks failed as ``signoff/pending`` lists. The spare step stopped at
 the partition, so the top's spare reach was not measured in this run.
+
+Layouts after the repair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three changes of the flow answered the project checks that signoff-clean-9
+failed (``rtl_repair.rst``, flow-repair-6 and flow-repair-7). Spare cells are
+fixed once placement has legalized them, since the clock stage's repairs had
+carried clusters up to 15 um from their tiles. The top's shift sessions keep
+the 15 ps hold margin and repair only the scan inputs into the partitions
+with 15 ps more, where the 30 ps margin on every shift path had put 3,358
+hold buffers in the clock stage alone. The partition's ECO stage repairs
+setup on routes to the 5 ps margin, since the held spares had left the
+ranker's divider paths at +3.2 ps in the flow. The views, the top's power
+loads of the partition and ``signoff/pending`` were renewed from those
+layouts (commit 9bf429f), and the bench's ``queue_full`` run now catches
+mutant 93 (commit cde00a8).
+
+signoff-clean-10 ran ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone
+of 9bf429f with an empty build, from 04:53 to 06:50 (1 h 57 min). From
+``build/signoff_clean/summary.txt``, without the variants' verdict lines::
+
+    PASS flow-part                    405 s
+    PASS views-part                   3 s
+    PASS flow-top                     745 s
+    PASS views-top                    13 s
+    PASS signoff-part                 3366 s
+                                      SIGNOFF PASS pfr_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+                                      func setup +0.0173 ns at SS, shift setup +0.0582 ns at SS, hold +0.0089 ns, 136.94 mW, drop 0.307%, die 30053 um2
+    PASS part-shift                   2075 s
+                                      17.03 mW, drop 0.028%
+    PASS shift_slot_pfr_part          1774 s
+                                      75.52 mW, drop 0.133%
+    PASS shift_slot_load              0 s
+                                      frame run: 17.03 mW (2.20 mW leakage), drop 0.028% over 10 ns
+                                      slot run: 75.52 mW, drop 0.133% over 2 ns
+                                      bound from the frame: 76.36 mW, 0.138%; the slot run is -1.1% and -3.3% from it
+                                      PASS shift_slot_load
+    PASS flow-results                 1 s
+    PASS xprop-netlist                9 s
+    PASS shift-sim                    37 s
+    PASS flat-timing                  1106 s
+    PASS shift-hold                   1372 s
+    PASS targets                      1 s
+    OPEN floorplan-check              10 s; pending: pfr_part starting utilization 69.5% in signoff-clean-9 (cells 9,651 um2 with the scan flip-flops, ma
+    PASS bump-sources                 4 s
+    PASS equivalence                  39 s
+    PASS spare-reach                  14 s
+    PASS signoff-top                  3158 s
+                                      SIGNOFF PASS pfr_top: 30 passed; not applicable: frozen, antenna, faults, record
+                                      func setup +0.0209 ns at SS, shift setup +0.0591 ns at SS, hold +0.0135 ns, 590.10 mW, drop 1.682%, die 155127 um2
+    PASS top-shift-g0                 776 s
+                                      302.75 mW, drop 0.768%
+    PASS top-shift-g1                 747 s
+                                      302.80 mW, drop 0.768%
+    PASS top-shift-g2                 805 s
+                                      302.76 mW, drop 0.768%
+    PASS top-shift-g3                 796 s
+                                      302.78 mW, drop 0.768%
+    PASS top-shift-g4                 802 s
+                                      27.74 mW, drop 0.558%
+    PASS pictures                     31 s
+    PASS views                        5 s
+    signoff: 25 passed, 0 failed, 1 open in signoff/pending
+
+The floorplan check failed on the partition alone::
+
+    FAIL: starting utilization 69.50% (cells 9651 um2, macros 11236 um2, placeable 30053 um2), target 63.0% within 1.0
+    pass: starting utilization 63.97% (cells 2122 um2, macros 2809 um2, placeable 7708 um2), target 64.0% within 1.0
+
+The die area goal of the locked limits (30,054 um2, the outline that 63%
+gave at RTL freeze) and the requirements' 63% cannot both hold with the
+repaired RTL: 63% needs a core of about 33,200 um2, or about 1,650 um2 fewer
+cells for 64%. The row stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-clean-9
+     - signoff-clean-10
+   * - Partition functional setup at SS, hold at FF
+     - +33.3 ps, +9.0 ps
+     - +17.3 ps, +8.9 ps
+   * - Top functional setup at SS, hold at FF
+     - +25.5 ps, +7.7 ps
+     - +20.9 ps, +13.5 ps
+   * - Flat functional setup at SS, hold at FF
+     - +28.7 ps, +9.1 ps
+     - +12.8 ps, +9.0 ps
+   * - Top hold buffers, share of cell area
+     - 10.8%
+     - 3.3%
+   * - Cells placed, partition and top
+     - 67,852 and 22,629
+     - 68,172 and 19,719
+   * - Farthest site from a spare, partition and top
+     - 35.7 um, not measured
+     - 28.7 um, 57.1 um
+   * - Partition and top power and drop
+     - 136.81 mW 0.320%, 589.63 mW 1.683%
+     - 136.94 mW 0.307%, 590.10 mW 1.682%
+   * - Partition mutants, all and control
+     - 30 of 30, 16 of 20
+     - 30 of 30, 17 of 20
+
+Both whole runs rewrote ``runs/signoff.csv`` (32 figures of the partition,
+35 of the top), which is committed as the record of the current layouts.
+The top's slot 4 counts each partition at 2.19 mW of leakage against the
+2.20 mW of this run's partition shift run, a difference of 0.01 mW that no
+check compares.

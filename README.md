@@ -12,7 +12,7 @@ steering, an AXI4-Lite register file and the clock and test unit with its
 staggered shift clocks. The design has 238,164 cells over both levels and
 68 macros.
 
-![Top level: four partitions, the east macro band, the keep-out and the M8 and M9 mesh (run signoff-clean-9)](runs/pictures/pfr_top_small.png)
+![Top level: four partitions, the east macro band, the keep-out and the M8 and M9 mesh (run signoff-clean-10)](runs/pictures/pfr_top_small.png)
 
 ## State
 
@@ -21,69 +21,67 @@ after a power-up or both resets, the lane credits after a one-cycle core
 reset, and the sustained rate of 8 records a cycle, which an 8-update bank
 queue did not keep. Each fault has a bench test that failed on the earlier
 RTL (`runs/rtl_repair.rst`). Both levels were laid out again, and the clean
-run signoff-clean-9 (commit 4c6d647, `make signoff SIGNOFF_ARGS=--record`
-from an empty build) judged them. The partition's whole run ended in
-SIGNOFF FAIL with 28 checks passed and gate-level simulation failed: the
-register file's new handshake assertion fired 2 ns into every run from a
-random start, before the reset had acted. The assertion now starts after
-four cycles of AXI reset (commit 7f76634), which leaves both netlists as
-they were, and gate-level simulation alone at that commit on the same
-layouts passes at both levels (24 of 24 items each, runs gatesim-part-1 and
-gatesim-top-1), and a whole run of the partition at that commit on the
-build of signoff-clean-9 gave SIGNOFF PASS with 29 checks passed (run
-whole-part-1). The top's whole run passed 29 checks and failed only the levels check, which reads the partition's verdict. Three of the project's own checks failed as well: the top's hold buffers (10.8% of its cell area, at most 7%), the partition's starting utilization (69.5% against the plan's 63%) and the reach of the partition's spare cells (35.7 um against 30). The design is therefore not signed off at the
-current commit: a whole clean run at 7f76634 or later is still to run, and
-`signoff/pending` lists both levels and the three project checks with their
-figures. The runs are
-recorded in `runs/signoff_clean.rst` and the repair in `runs/rtl_repair.rst`.
+run signoff-clean-10 (commit 9bf429f, `make signoff SIGNOFF_ARGS=--record`
+from an empty build, 1 h 57 min) signed both off: SIGNOFF PASS for the
+partition with 29 checks passed and for the top with 30 checks passed, the
+levels check among them. The project's own checks passed except one, which
+stays open in `signoff/pending`. The partition's starting utilization is
+69.5% against the requirements' 63%, because the die is locked at the
+outline that 63% gave at RTL freeze and the repaired bank queues added
+about 1,420 um2 of cells. The summary reads 25 passed, 0 failed and 1 open.
+The runs are recorded in `runs/signoff_clean.rst` and the repair in
+`runs/rtl_repair.rst`.
+
 Spare cells stand in both levels (650 in the partition, 221 at the top) for
 metal-only changes. The two metal-only rehearsals of release 1.1 name nets
 of that layout and run at commit 54ce8ef.
 
-Mutant survivors remain (four in the partition's control logic, three at the
-top), with their study and the proofs of `make formal` in
+Mutant survivors remain (three in the partition's control logic, three at
+the top), with their study and the proofs of `make formal` in
 `runs/mutant_survivors.rst`. The RTL was frozen at commit d107ac9 and last
-changed at commits 283d9ce (the three faults above) and 7f76634 (the
-assertion), and a later RTL change
-needs a reason from a report, a review or a failing test.
+changed at commits 283d9ce (the three faults above) and 7f76634 (the start
+of an assertion), and a later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets
 
-Figures are from run signoff-clean-9 (commit 4c6d647, the layouts of the
+Figures are from run signoff-clean-10 (commit 9bf429f, the layouts of the
 current commit) unless a row names another run. Slack is at SS with 5% OCV
 and the specification's uncertainty. Rows marked open stand in
 `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, partition | 741 ps, setup and hold clean at SS and FF | setup +33.3 ps func, +91.9 ps shift; hold +9.0 ps at FF | signoff-clean-9 |
-| Core clock, top | 741 ps | setup +25.5 ps func, +126.5 ps shift; hold +7.7 ps func and shift at FF | signoff-clean-9 |
-| Flat timing across the hierarchy | clean | func setup +28.7 ps, hold +9.1 ps at FF; shift setup +121.2 ps, hold +9.1 ps at FF; group 4's clock select against its own pulse fall +360.5 ps at FF, +679.1 ps at SS | signoff-clean-9 |
-| Throughput | 8 records a cycle | 8.000 at 16 banks (16,384 cycles, 131,072 records) and 8.000 at 8 banks (20,480 cycles, 163,840 records), no lane ever short of a credit | signoff-clean-9 (bench, 16 banks); ci-a0c3590 (bench-banks8) |
-| List interval | 16 cycles at 16 banks | 16.000 (32.000 at 8 banks) | signoff-clean-9 (bench); ci-a0c3590 |
-| Cells, partition | 98,200 (the specification's limit), 56,500 planned (`doc/plan.rst`) | 56,426 synthesized, 67,852 placed with 650 spares | signoff-clean-9 |
-| Cells, top's own | 25,000 (the specification's limit), 12,700 planned | 12,667 synthesized, 22,629 placed with 221 spares | signoff-clean-9 |
-| Die area | 30,054 um2 partition, 155,130 um2 top (goals) | 30,053.3 and 155,127.3 um2 | signoff-clean-9 |
-| Starting utilization, partition | 63% planned at first synthesis | 69.5%, open (`signoff/pending`) | signoff-clean-9 (floorplan-check) |
-| SLVT share | at most 32% of cells | 9.7% partition, 8.2% top | signoff-clean-9 (targets) |
-| Hold buffers | under 7% of cell area | 3.0% partition, 10.8% top, open (`signoff/pending`) | signoff-clean-9 (targets) |
-| Core clock skew across the hierarchy | 120 ps | 85.0 ps over every register of both levels, flat at SS | signoff-clean-9 (targets) |
-| Skew within a shift group | 60 ps | 44.5 ps partition, 43.6 ps top group 4, common-path pessimism removed (53.3 and 69.7 ps without) | signoff-clean-9 (targets) |
-| Static IR drop, partition | 0.6% | 0.320% functional (136.81 mW); 0.156% over the 2 ns shift slot (75.31 mW); 0.031% over a 10 ns frame | signoff-clean-9 |
-| Static IR drop, top | 1.8% | 1.683% functional (589.63 mW); 0.766% in shift slots 0 to 3 and 0.561% in slot 4 | signoff-clean-9 |
-| Clock pin slew at TT | 60 ps | 30.8 ps partition, 29.5 ps top | signoff-clean-9 |
-| Shift through every chain | passes on the final netlists | 90,308 scan outputs over 5,177 shifts a group, no mismatch | signoff-clean-9 |
-| Shift-mode hold at FF, flat | clean | +9.1 ps within groups 0 to 3, +16.0 ps within group 4 (`runs/shift_hold.rst`) | signoff-clean-9 |
-| Equivalence with the RTL | proved | 2,163 points partition, 1,166 top | signoff-clean-9 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; mutants 30 of 30 and 16 of 20 partition, 28 of 30 and 19 of 20 top | signoff-clean-9 |
-| Gate-level simulation | every run, every start | partition failed in signoff-clean-9 on an assertion at power-up, open; both levels 24 of 24 at commit 7f76634 on the same layouts | gatesim-part-1, gatesim-top-1 |
-| Spare cells | about 1% of the placed cell area, every kind within reach | farthest row site from a spare of each kind 35.7 um partition (bound 30 um), open; top not measured in this run, since the step stopped at the partition | signoff-clean-9 (spare-reach) |
+| Core clock, partition | 741 ps, setup and hold clean at SS and FF | setup +17.3 ps func, +58.2 ps shift; hold +8.9 ps at FF | signoff-clean-10 |
+| Core clock, top | 741 ps | setup +20.9 ps func, +59.1 ps shift; hold +13.5 ps func and +14.3 ps shift at FF | signoff-clean-10 |
+| Flat timing across the hierarchy | clean | func setup +12.8 ps, hold +9.0 ps at FF; shift setup +57.6 ps, hold +9.0 ps at FF; group 4's clock select against its own pulse fall +365.3 ps at FF, +679.3 ps at SS | signoff-clean-10 |
+| Throughput | 8 records a cycle | 8.000 at 16 banks (16,384 cycles, 131,072 records) and 8.000 at 8 banks (20,480 cycles, 163,840 records), no lane ever short of a credit | signoff-clean-10 (bench, 16 banks); ci-9bf429f (bench-banks8) |
+| List interval | 16 cycles at 16 banks | 16.000 (32.000 at 8 banks) | signoff-clean-10 (bench); ci-9bf429f |
+| Cells, partition | 98,200 (the specification's limit), 56,500 planned (`doc/plan.rst`) | 56,426 synthesized, 68,172 placed with 650 spares | signoff-clean-10 |
+| Cells, top's own | 25,000 (the specification's limit), 12,700 planned | 12,667 synthesized, 19,719 placed with 221 spares | signoff-clean-10 |
+| Die area | 30,054 um2 partition, 155,130 um2 top (goals) | 30,053.3 and 155,127.3 um2 | signoff-clean-10 |
+| Starting utilization | 63% partition, 64% top (requirements) | partition 69.5%, open (`signoff/pending`); top 63.97% | signoff-clean-10 (floorplan-check) |
+| SLVT share | at most 32% of cells | 10.0% partition, 12.1% top | signoff-clean-10 (targets) |
+| Hold buffers | under 7% of cell area | 3.4% partition, 3.3% top | signoff-clean-10 (targets) |
+| Core clock skew across the hierarchy | 120 ps | 81.8 ps over every register of both levels, flat at SS | signoff-clean-10 (targets) |
+| Skew within a shift group | 60 ps | 47.1 ps partition, 46.1 ps top group 4, common-path pessimism removed (55.9 and 71.6 ps without) | signoff-clean-10 (targets) |
+| Static IR drop, partition | 0.6% | 0.307% functional (136.94 mW); 0.133% over the 2 ns shift slot (75.52 mW); 0.028% over a 10 ns frame | signoff-clean-10 |
+| Static IR drop, top | 1.8% | 1.682% functional (590.10 mW); 0.768% in shift slots 0 to 3 and 0.558% in slot 4 | signoff-clean-10 |
+| Clock pin slew at TT | 60 ps | 28.9 ps partition, 27.1 ps top | signoff-clean-10 |
+| Shift through every chain | passes on the final netlists | 90,308 scan outputs over 5,177 shifts a group, no mismatch | signoff-clean-10 |
+| Shift-mode hold at FF, flat | clean | +9.0 ps within groups 0 to 3, +15.0 ps within group 4 (`runs/shift_hold.rst`) | signoff-clean-10 |
+| Equivalence with the RTL | proved | 2,163 points partition, 1,166 top | signoff-clean-10 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; mutants 30 of 30 and 17 of 20 partition, 28 of 30 and 19 of 20 top | signoff-clean-10 |
+| Gate-level simulation | every run, every start | 24 of 24 at both levels | signoff-clean-10 |
+| Spare cells | about 1% of the placed cell area, every kind within reach | farthest row site from a spare of each kind 28.7 um partition (bound 30 um), 57.1 um top (bound 60 um) | signoff-clean-10 (spare-reach) |
 | Metal-only rehearsals | no cell added, removed, moved or resized | 0, 0, 0, 0 at both levels on the layout of release 1.1; not run on the current layout (`runs/eco_rehearsal.rst`) | eco-top-1, eco-part-2 |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: SIGNOFF FAIL at both levels, the partition on gatesim (mended at 7f76634, gatesim alone then passes) and the top on the levels check, which reads the partition's verdict; the top's other 29 checks and the partition's other 28 passed | signoff-clean-9 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (partition 29 checks, top 30); one project check open | signoff-clean-10 |
 
 The top's shift slots 0 to 3 count all four partitions at the partition's
 slot load at once, although only one partition pulses in each slot, so the
-four slots give one figure, which bounds each of them from above.
+four slots give one figure, which bounds each of them from above. Slot 4
+counts each partition at 2.19 mW of leakage, 0.01 mW under the 2.20 mW of
+the partition's shift run in signoff-clean-10.
 
 ## Hand-off set
 
