@@ -125,7 +125,7 @@ end (y 2.16) and the feedback queue macros 2.21 um below the keep-out
 band between them (y 62.64 to 265.63) and a strip 5.1 um wide west of the
 keep-out (y 326.11 to 373.95) are hard placement blockages that carry only
 wiring and the grid. The west band is 9.024 um wide, open for its northern
-178.2 um (y 195.75 to 373.95) and blocked below.
+180.36 um (y 193.59 to 373.95) and blocked below.
 
 Monitor keep-out
 ~~~~~~~~~~~~~~~~
@@ -152,7 +152,7 @@ Pins by edge
      - ``rec_valid``, ``rec_data``, ``rec_credit``
      - 528
      - M4, M6
-     - y 195.76 to 373.93
+     - y 193.64 to 373.93
    * - East
      - ``rl_valid``, ``rl_data``
      - 65
@@ -162,19 +162,19 @@ Pins by edge
      - ``fb_valid``, ``fb_ready``, ``fb_data``
      - 130
      - M4, M6
-     - y 277.01 to 301.33
+     - y 276.88 to 307.86
    * - South
      - ``steer_*``
      - 51
      - M5
-     - x 379.98 to 388.24
+     - x 379.88 to 391.31
    * - North
      - ``scan_in[39:32]``, ``scan_out[39:32]``
      - 16
      - M5
      - x 0.78 to 31.12
    * - North
-     - ``axi_*``, with ``axi_aclk`` at 38.70 and ``axi_aresetn`` at 51.18
+     - ``axi_*``, with ``axi_aclk`` at 39.08 and ``axi_aresetn`` at 51.18
      - 100
      - M5
      - x 31.21 to 51.18
@@ -187,7 +187,7 @@ Pins by edge
      - ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``, ``clk``
      - 5
      - M5
-     - x 178.38 to 180.97, above the vertical channel
+     - x 178.38 to 186.44, above the vertical channel
    * - North
      - ``scan_out[31:0]``
      - 32
@@ -257,8 +257,8 @@ one group's 2 ns slot. The measured drops and their sums stand in the table
 of the section Sign-off figures.
 
 The top's worst ``VDD`` drop sits at the odd list store macro in the
-south-east corner, and its worst ``VSS`` drop at a clock buffer in the west
-band (signoff-clean-6). The north-east corner under the keep-out, which has no
+south-east corner, and its worst ``VSS`` drop at ``u_part0``
+(signoff-clean-10). The north-east corner under the keep-out, which has no
 bump overhead, is not the worst point.
 
 Clocks
@@ -435,18 +435,18 @@ are those of ``scan_chains.txt`` in each level's build folder.
      - ``scan_out`` against the bit shifted in
    * - 0 to 3 (``u_partg``)
      - ``scan_in[8g+7:8g]``, ``scan_out[8g+7:8g]``
-     - k = 0 to 3 of 1,278, k = 4 to 7 of 1,277
-     - 10,220 in each partition
-     - true for 1,278, inverted for 1,277
+     - k = 0 to 3 of 1,710, k = 4 to 7 of 1,709
+     - 13,676 in each partition
+     - true for 1,710, inverted for 1,709
    * - 4 (top)
      - ``scan_in[39:32]``, ``scan_out[39:32]``
-     - ports 32 to 37 of 465, 38 and 39 of 464
-     - 3,718
-     - inverted for 465, true for 464
+     - ports 32 and 33 of 466, 34 to 39 of 465
+     - 3,722
+     - true for 466, inverted for 465
 
 The stagger ring (five flip-flops), its load enable, the sampled scan enable
 and the first stages of the two reset synchronizers are the top's only nine
-registers outside the chains. A full load of the longest chain takes 1,278
+registers outside the chains. A full load of the longest chain takes 1,710
 frames.
 
 Capture
@@ -495,7 +495,7 @@ stage, and the rebuilt check holds them.
      - 50
      - 650
      - 83.83 um2
-     - 25.1 to 28.6 um
+     - 25.3 to 28.7 um
    * - ``pfr_top``
      - 70 um
      - 17
@@ -587,19 +587,19 @@ counted into every arc of the view.
    * - View
      - Conditions
      - Minimum period of ``clk``
-     - Latest insertion of a rising ``clk`` edge, at 0 to 320 ps of input slew
+     - Latest insertion of a rising ``clk`` edge, at 0 to 319 ps of input slew
    * - SS
      - 0.63 V, 100 C
-     - 732.1 ps
-     - 213.6 to 233.4 ps
+     - 729.9 ps
+     - 232.0 to 251.6 ps
    * - TT
      - 0.70 V, 25 C
-     - 587.9 ps
-     - 169.5 to 182.4 ps
+     - 585.8 ps
+     - 178.7 to 191.5 ps
    * - FF
      - 0.77 V, 0 C
-     - 520.9 ps
-     - 147.4 to 156.5 ps
+     - 514.6 ps
+     - 151.7 to 160.7 ps
 
 Each view holds setup and hold arcs against the rising edge of ``clk`` on all
 162 inputs other than ``clk`` (``scan_en`` and ``scan_in`` included),
@@ -607,7 +607,7 @@ clock-to-output arcs on all 122 outputs, the clock insertion, and the minimum
 pulse width and minimum period of ``clk``. It has no combinational arc, since
 no path runs from an input pin to an output pin, and no power data. The
 partition's internal paths appear only through the minimum period. At SS it is
-732.1 ps, the 741 ps period less the 8.9 ps of setup slack in the flow's final
+729.9 ps, the 741 ps period less the 11.1 ps of setup slack in the flow's final
 report of the partition. One view serves both modes. In shift the top times
 the same arcs against the group clock that reaches the partition's ``clk``.
 
@@ -627,16 +627,17 @@ constraints), twice the 5% of the other cells, and counts its power at 3 mW
 under the workload. The following figures are therefore estimates.
 
 * Every path that touches a macro, which includes the partition's worst
-  functional setup path (bank 11's read data into its port register) and the
-  top's paths through the list store and the feedback queue.
+  functional setup path (bank 5's read data into its port register), the
+  top's worst shift hold path (into the odd list store macro) and the top's
+  other paths through the list store and the feedback queue.
 * All power and drop figures at both levels, through the macros' 3 mW.
 * Every top figure at a partition pin, which rests on the partition's
-  Liberty view. These include the top's worst shift setup path (into
-  ``u_part0``'s ``scan_en``).
+  Liberty view. These include the top's worst functional and shift setup
+  paths (into ``u_part0``'s ``scan_in[4]`` and ``scan_en``).
 * The top's power and drop, which take each partition at one stated figure:
-  132.70 mW under the workload (the partition's own sign-off power), 67.55 mW
-  in shift slots 0 to 3 (the slot run of release 1.0.1, 0.6% under the
-  67.96 mW of release 1.1's) and its leakage of 2.21 mW in slot 4.
+  136.94 mW under the workload (the partition's power run part-power-2),
+  75.52 mW in shift slots 0 to 3 (the partition's slot run part-slot-2) and
+  its leakage of 2.19 mW in slot 4.
 * The partition's shift drop over its slot, which is taken in a power mode
   whose clock pulses every 2 ns (``runs/shift_slot.rst``).
 
@@ -645,12 +646,10 @@ The table of the next section marks each figure that is an estimate.
 Sign-off figures
 ----------------
 
-The figures below are those of the layout of release 1.1, from one clean
-run of ``make signoff`` from an empty build, signoff-clean-6 at commit
-644a762: its whole sign-off runs of both levels, its power variants and its
-flat timing. The current layouts, laid out again after the RTL repair, are
-not yet signed off, and their figures from run signoff-clean-9 stand in the
-README's table of targets and in ``runs/signoff_clean.rst`` (Repaired RTL).
+The figures below are those of the current layouts (commit 9bf429f), from
+one clean run of ``make signoff SIGNOFF_ARGS=--record`` from an empty build,
+signoff-clean-10: its whole sign-off runs of both levels, its power
+variants, its flat timing and the project's targets check.
 
 .. list-table::
    :header-rows: 1
@@ -663,153 +662,161 @@ README's table of targets and in ``runs/signoff_clean.rst`` (Repaired RTL).
    * - Partition die area
      - 30,054 um2
      - 30,053.3 um2
-     - signoff-clean-6
+     - signoff-clean-10
      - measured
    * - Top die area
      - 155,130 um2
      - 155,127.3 um2
-     - signoff-clean-6
+     - signoff-clean-10
      - measured
    * - Partition, functional setup at SS
      - 0
-     - +15.6 ps, bank 11's read data into its port register
-     - signoff-clean-6
+     - +17.3 ps, bank 5's read data into its port register
+     - signoff-clean-10
      - estimate (macro)
    * - Partition, shift setup at SS
      - 0
-     - +74.1 ps, ``scan_en`` into a bank queue's clock gate
-     - signoff-clean-6
+     - +58.2 ps, ``scan_en`` into a bank queue's clock gate
+     - signoff-clean-10
      - measured
    * - Partition, hold at FF, both modes
      - 0
-     - +9.5 ps
-     - signoff-clean-6
+     - +8.9 ps
+     - signoff-clean-10
      - measured
    * - Partition, clock pin slew at TT
      - 60 ps
-     - 31.0 ps
-     - signoff-clean-6
+     - 28.9 ps
+     - signoff-clean-10
      - measured
    * - Partition, mean clock arrival at SS, from ``clk``
      -
-     - 204.1 ps
-     - signoff-clean-6
+     - 232.1 ps
+     - signoff-clean-10
      - measured
    * - Top, functional setup at SS
      - 0
-     - +45.2 ps, ``rec_data[0]`` into lane 0
-     - signoff-clean-6
+     - +20.9 ps, ``scan_in[4]`` into ``u_part0/scan_in[4]``
+     - signoff-clean-10
      - estimate (abstract)
    * - Top, shift setup at SS
      - 0
-     - +65.3 ps, sampled scan enable into ``u_part0/scan_en``
-     - signoff-clean-6
+     - +59.1 ps, sampled scan enable into ``u_part0/scan_en``
+     - signoff-clean-10
      - estimate (abstract)
-   * - Top, hold at FF
+   * - Top, functional hold at FF
      - 0
-     - +11.7 ps functional, +7.3 ps shift (``scan_in[23]`` into ``u_part2/scan_in[7]``)
-     - signoff-clean-6
+     - +13.5 ps, ``scan_in[37]`` into the register file
+     - signoff-clean-10
      - measured
+   * - Top, shift hold at FF
+     - 0
+     - +14.3 ps, a list store register into the odd list store macro
+     - signoff-clean-10
+     - estimate (macro)
    * - Top, minimum period at each partition ``clk`` at SS
      - 0
-     - +10.7 ps
-     - signoff-clean-6
+     - +11.1 ps
+     - signoff-clean-10
      - estimate (abstract)
    * - Top, mean clock arrival at SS, from ``clk``
      -
-     - 361.8 ps (core), 375.9 ps (AXI)
-     - signoff-clean-6
+     - 399.5 ps (core), 406.5 ps (AXI)
+     - signoff-clean-10
      - measured
    * - Top, clock pin slew at TT
      - 60 ps
-     - 34.0 ps
-     - signoff-clean-6
+     - 27.1 ps
+     - signoff-clean-10
      - measured
    * - Flat timing, functional setup at SS and hold at FF
      - 0
-     - +13.5 ps, +9.2 ps
-     - signoff-clean-6
+     - +12.8 ps, +9.0 ps
+     - signoff-clean-10
      - estimate (macro)
    * - Core clock skew across the hierarchy, SS
      - 120 ps
-     - 73.6 ps
-     - signoff-clean-6
+     - 81.8 ps
+     - signoff-clean-10
      - measured
    * - Partition power under the workload, TT
      -
-     - 132.7 mW
-     - signoff-clean-6
+     - 136.9 mW
+     - signoff-clean-10
      - estimate (macro)
    * - Top power under the workload, TT
      -
-     - 572.6 mW, with the partitions
-     - signoff-clean-6
+     - 590.1 mW, with the partitions
+     - signoff-clean-10
      - estimate (abstract, macro)
    * - Partition drop, functional
      - 0.6%
-     - 0.265% VDD (1.86 mV), 0.306% VSS (2.14 mV)
-     - signoff-clean-6
+     - 0.307% VDD (2.15 mV), 0.266% VSS (1.86 mV)
+     - signoff-clean-10
      - estimate (macro)
    * - Top drop, functional
      - 1.8%
-     - 1.679% VDD (11.75 mV), 1.234% VSS (8.64 mV)
-     - signoff-clean-6
+     - 1.682% VDD (11.77 mV), 1.263% VSS (8.84 mV)
+     - signoff-clean-10
      - estimate (abstract, macro)
    * - Both levels, functional, sum of the above
      - 2.4% (3% at 1.25 times)
-     - 1.944% VDD and 1.540% VSS, 2.43% and 1.93% at 1.25 times
-     - signoff-clean-6
+     - 1.989% VDD and 1.529% VSS, 2.49% and 1.91% at 1.25 times
+     - signoff-clean-10
      - estimate
    * - Top drop, shift slots 0 to 3
      - 1.8%
-     - 0.687% VDD, 0.617% VSS (270.88 mW)
-     - signoff-clean-6
+     - 0.768% VDD, 0.690% VSS (302.75 to 302.80 mW)
+     - signoff-clean-10
      - estimate (abstract)
    * - Top drop, shift slot 4
      - 1.8%
-     - 0.570% VDD, 0.454% VSS (28.29 mW)
-     - signoff-clean-6
+     - 0.558% VDD, 0.398% VSS (27.74 mW)
+     - signoff-clean-10
      - estimate (abstract, macro)
    * - Partition drop, over a shift frame
      - 0.6%
-     - 0.031% (15.44 mW)
-     - signoff-clean-6
+     - 0.028% (17.03 mW)
+     - signoff-clean-10
      - estimate (macro)
    * - Partition drop, over its shift slot
      - 0.6%
-     - 0.125% VDD, 0.149% VSS (67.96 mW)
-     - signoff-clean-6
+     - 0.133% VDD, 0.123% VSS (75.52 mW)
+     - signoff-clean-10
      - estimate (macro)
    * - Staggered shift simulation on the final netlists
      - no mismatch
-     - 66,124 scan outputs over 3,881 shifts a group
-     - signoff-clean-6
+     - 90,308 scan outputs over 5,177 shifts a group
+     - signoff-clean-10
      - measured
    * - Spare reach, farthest row site from a spare of each kind
      - 30 um, 60 um (own bounds)
-     - 28.6 um partition, 57.1 um top
-     - signoff-clean-6
+     - 28.7 um partition, 57.1 um top
+     - signoff-clean-10
      - measured
 
 Signed off and open
 ~~~~~~~~~~~~~~~~~~~
 
-The layout of release 1.1 was signed off by the clean run signoff-clean-6.
-The current layouts are not: ``signoff/pending`` lists what the clean run
-signoff-clean-9 left open. In signoff-clean-6 both levels had SIGNOFF PASS,
-the partition with 30 checks passed and the top with 31 checks passed
-(among them the levels check on the partition's passing run on the same
-GDS), the record check comparing their figures with those that an earlier
-run of the same layouts wrote, and SIGNOFF PASS under the release bars at
-both levels. The project's own checks of the same run passed: the targets,
-the staggered shift simulation, the four-state reset check, flat timing,
-the shift-mode hold report, the equivalence of both final netlists with the
-RTL, the spare reach and check, and the metal-only rehearsals with their
-directed tests. The committed views (``views/``) are held by the rebuilt
-check in both runs.
+The current layouts were signed off by the clean run signoff-clean-10. Both
+levels had SIGNOFF PASS, the partition with 29 checks passed and the top
+with 30 checks passed, among them the levels check on the partition's
+passing run. Frozen, antenna, faults and record did not apply at either
+level, nor levels at the partition. With ``--record``, the record check
+wrote the figures (32 of the partition, 35 of the top) and compared none.
+The project's own checks of the same run passed: the
+flow results, the four-state reset check, the staggered shift simulation,
+flat timing, the shift-mode hold report, the targets, the bump sources, the
+equivalence of both final netlists with the RTL, the spare reach and check,
+and the partition's slot load against the top's slot variants. The
+committed views (``views/``) are held by the rebuilt check. The run's
+summary counts 25 steps passed, none failed and one open in
+``signoff/pending``.
 
-``signoff/pending`` is empty. The partition's drop over its 2 ns shift slot
-is taken by sign-off in a power mode whose clock pulses every 2 ns
-(``runs/shift_slot.rst``), at 0.149% against 0.6%.
-The mutant survivors, four in the partition's control logic and three at the
+The open step is the floorplan check. Its only failure is the partition's
+starting utilization, 69.5% against the requirements' 63% (within 1.0),
+which ``signoff/pending`` lists and which stays open. The partition's drop
+over its 2 ns shift slot is taken by sign-off in a power mode whose clock
+pulses every 2 ns (``runs/shift_slot.rst``), at 0.133% against 0.6%. The
+mutant survivors, three in the partition's control logic and three at the
 top, stay listed with their study in ``runs/mutant_survivors.rst``.
