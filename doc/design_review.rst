@@ -183,4 +183,88 @@ Second review
        that slot's activity, and the worst result is held to the limit.
      - shift variant of the top's sign-off configuration, one a group
        (``-D load=shift -D group=N``)
-     - passes in all five slots (at most 0.69%, signoff-clean-6)
+     - passes in all five slots (at most 0.768%, signoff-clean-10)
+
+Review of the bank queue change
+-------------------------------
+
+The deeper bank queue (eight places with a plain queue behind them) was
+reviewed from the requirements, the plan and the interface specification
+alone. Queue occupancy was worked with a model of the specification's queue
+and port rules, not of the RTL: under uniform traffic with independent
+sources and paths the queues never stalled a partition in 2 million cycles
+at either bank count, peaking at 10 of 16 updates at 16 banks and 14 of 24
+at 8 banks. Admission order, the stop threshold, forwarding, the window
+timing and a one-cycle core reset with a full queue held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Q1
+     - The partition starts at 69.5% against the requirements' 63%, since
+       the die is locked at the outline that 63% gave at RTL freeze and the
+       plain queues add about 1,100 um2 of flip-flops.
+     - moderate
+     - None in this change. A shallower plain queue, or an outline that the
+       locked limits do not hold, would be needed.
+     - step ``floorplan-check`` of ``make signoff``
+     - open (``signoff/pending``)
+   * - Q2
+     - The plan gave the partition's chains and the top's slot load of the
+       partition from before the change (10,220 scan flip-flops, 67.55 mW).
+     - moderate
+     - Chain table and slot load restated from the current layouts (13,676
+       scan flip-flops, 75.52 mW).
+     - chain view ``pfr_top.chains.txt`` (rebuilt check), step
+       ``shift_slot_load`` of ``make signoff``
+     - passes (signoff-clean-10)
+   * - Q3
+     - Three updates of one cycle to one bank, with the ranker's closed
+       edges following, leave the third unread at the window's read edges,
+       and the specification does not say which of the three that is.
+     - minor
+     - State the order of one cycle's updates in a bank queue, or that it
+       is free, and test the case.
+     - none
+     - open
+   * - Q4
+     - A stream that is uniform over time but sorted by source sends every
+       record to one partition and runs at 6.0 records a cycle (3.5 at 8
+       banks). The requirements' "uniformly spread" is not defined.
+     - minor
+     - Define the workload as source and path drawn independently and
+       uniformly for each record, as the bench's ``workload`` run draws
+       them.
+     - bench run ``workload`` (uniform records only)
+     - open
+   * - Q5
+     - ``rec_credit`` may be high in the four cycles after a one-cycle
+       ``rst_n`` pulse. A sender that keeps those credits holds 12 at C0,
+       and a backed-up bank then lets its lane overflow.
+     - minor
+     - The sender discards every credit from the first cycle in which
+       ``rst_n`` is low until the first credit after the sweep.
+     - none
+     - open
+   * - Q6
+     - The plan gives no pipeline slot or timing budget for the admission
+       decision, which gathers room from 16 bank controllers in two
+       channels.
+     - minor
+     - None in the plan. The routed partition meets timing on the path.
+     - whole sign-off run of ``pfr_part``
+     - passes (+17.3 ps, signoff-clean-10)
+   * - Q7
+     - The plan argued that fewer banks would make a smaller design, which
+       the deeper queues at 8 banks no longer support.
+     - minor
+     - The argument was removed from the plan.
+     - none
+     - fixed in the plan

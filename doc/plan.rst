@@ -44,8 +44,8 @@ every function of the interface specification at 16 banks, the top of the
 sizing parameter's range, and synthesizes to 56,442 standard cells in the
 partition (its 16 macros aside) and 12,675 of the top's own (its four macros
 and the four partition instances aside). Reaching the first estimates would
-take logic that serves no function, and a smaller design would need fewer
-banks, which halves the list rate. The plan therefore follows the synthesized
+take logic that serves no function, and fewer banks would halve the list
+rate. The plan therefore follows the synthesized
 size. The specification's cell limits are 98,200 for ``pfr_part`` and 25,000
 for ``pfr_top``.
 
@@ -334,16 +334,16 @@ of inversions from the scan input.
      - Chains
      - Lengths, as built
    * - Partition (group N in ``u_partN``)
-     - 10,220
+     - 13,676
      - 8, ``scan_in[7:0]``
-     - 1,278 (chains 0 to 3) and 1,277 (chains 4 to 7)
+     - 1,710 (chains 0 to 3) and 1,709 (chains 4 to 7)
    * - Top (group 4)
-     - 3,718
+     - 3,722
      - 8, ``scan_in[39:32]``
-     - 465 (ports 32 to 37) and 464 (ports 38 and 39)
+     - 466 (ports 32 and 33) and 465 (ports 34 to 39)
 
-Every register of the partition is in a chain. At the top, 3,727 registers
-less the nine outside the chains leave 3,718.
+Every register of the partition is in a chain. At the top, 3,731 registers
+less the nine outside the chains leave 3,722.
 
 Floorplan
 ---------
@@ -774,7 +774,7 @@ window, and a partition has only its 10 ns group clock, so the partition's
 slot is taken in a power mode of its own (``-D load=shift_slot``), in which
 the same run with ``+shift_slot`` pulses the partition's clock every 2 ns.
 That delivers one frame's switching in each 2 ns cycle. The top states each
-partition at that slot load (67.55 mW) in slots 0 to 3 and at its leakage
+partition at that slot load (75.52 mW) in slots 0 to 3 and at its leakage
 in slot 4, and the top's macros at one access per slot in slot 4.
 
 RTL freeze
