@@ -249,10 +249,11 @@ timing and a one-cycle core reset with a full queue held.
        ``rst_n`` pulse. A sender that keeps those credits holds 12 at C0,
        and a backed-up bank then lets its lane overflow.
      - minor
-     - The sender discards every credit from the first cycle in which
-       ``rst_n`` is low until the first credit after the sweep.
-     - none
-     - open
+     - The interface specification (Credits) now has the sender drop every
+       credit returned from the cycle in which ``rst_n`` falls until C0.
+     - the bench's senders count credits only from C0, bench run
+       ``reset_core``
+     - fixed in the specification
    * - Q6
      - The plan gives no pipeline slot or timing budget for the admission
        decision, which gathers room from 16 bank controllers in two

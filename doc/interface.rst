@@ -219,8 +219,10 @@ a sender that holds all 8 credits and gets each one back as soon as it is
 returned can send on every cycle.
 
 A core reset (``rst_n`` low) clears the credit count of every sender: the
-sender must drop all credits that it holds when ``rst_n`` is asserted and
-wait for new ones. While the core domain is in reset and until the first
+sender must drop all credits that it holds when ``rst_n`` is asserted, and
+every credit returned after that until cycle C0 below, and wait for new
+ones. Credits can still be returned in the four cycles after ``rst_n``
+falls, and they belong to records that the reset discards. While the core domain is in reset and until the first
 credit of a lane has been returned, the block ignores ``rec_valid`` of that
 lane. After the reset sweep (see Resets) the block returns 8 credits on each
 lane, one in each of 8 consecutive cycles, starting in the same cycle on all
