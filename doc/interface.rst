@@ -461,7 +461,7 @@ registers return to them.
 ``axi_aclk`` runs whenever at least one of the two resets is high. When both
 are low it stops low, with its last rising edge at most three core edges
 after the first edge at which both are low, and it restarts with a rising
-edge on the fourth core edge after the first edge at which either is high.
+edge on the third core edge after the first edge at which either is high.
 
 At power-up both resets must be low together for at least 8 core cycles.
 After that, a reset of ``rst_n`` takes effect when ``rst_n`` is low at one
