@@ -364,39 +364,36 @@ The partition holds its 16 counter banks in four columns of four. A column
 is 169.73 um tall, four banks of 42 um stacked with gaps of 0.576 um (12
 track pitches), because a pin at a bank's bottom edge cannot be reached beside
 the obstruction of the bank below. The core adds 10.09 um of full-width rows
-along the pin edge, so it is 666 rows or 179.82 um high. The width was fixed
-from the first synthesis (run synth-1) at 63% starting utilization, which
-counts standard cells with their scan flip-flops and the macros, and leaves
-out taps:
+along the pin edge, so it is 666 rows or 179.82 um high. The width is fixed
+from the netlist with the two-stage bank queues at 63% starting utilization,
+which counts standard cells with their scan flip-flops and the macros, and
+leaves out taps:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard cells after the scan swap (47,819 cells, 9,449 scan flip-flops)
-     - 7,700 um2
+   * - Standard cells after the scan swap (56,426 cells, 13,676 scan flip-flops)
+     - 9,651 um2
    * - Banks, 16 x 16.72 x 42 um
      - 11,236 um2
-   * - Core area at 63%, (7,700 + 11,236) / 0.63
-     - 30,057 um2
-   * - Core width, 30,057 / 179.82, rounded to 3,095 sites
-     - 167.13 um
+   * - Core area at 63%, (9,651 + 11,236) / 0.63
+     - 33,154 um2
+   * - Core width, 33,154 / 179.82, rounded up to 3,415 sites
+     - 184.41 um
    * - Core, which is also the die
-     - 167.13 x 179.82 um (30,053.3 um2), 63.01% at the floorplan
+     - 184.41 x 179.82 um (33,160.6 um2), 62.99% at the floorplan
 
-The outline is built exactly as derived. It is 3,095 sites by 666 rows with
-its origin at (0, 0), so no pitch rounding applies, and sign-off measures the
-same 30,053.3 um2 (``die_area_um2`` in signoff-part-6) against the locked
-limit of 30,054 um2. The outline stayed fixed when the RTL grew. The netlist
-(56,442 cells, 13,676 flip-flops) fills the core to 66.2% with the banks at
-the floorplan, and its scan swap adds 0.0729 um2 a flip-flop, which brings
-it to 70%.
+The outline is built exactly as derived. It is 3,415 sites by 666 rows with
+its origin at (0, 0), so no pitch rounding applies, against the locked limit
+of 33,200 um2. The floorplan check reads 9,651 um2 of cells and 11,236 um2 of
+banks over 33,161 um2, 62.99%.
 
 The outer columns lie flush with the west and east core edges, so no row
 is left between a bank and the edge. Each inner column faces its outer
-neighbour across a 29.16 um channel that holds the eight bank controllers
-of the pair, and the merge, bank steering and ranker fill the 41.93 um
+neighbour across a 33.48 um channel that holds the eight bank controllers
+of the pair, and the merge, bank steering and ranker fill the 50.57 um
 between the inner columns. The banks of a column keep their pins on the
 side that faces its channel.
 
@@ -415,32 +412,35 @@ side that faces its channel.
      - east
    * - Inner west
      - 4 to 7
-     - 45.88
+     - 50.20
      - R0
      - west
    * - Inner east
      - 8 to 11
-     - 104.53
+     - 117.49
      - MY
      - east
    * - Outer east
      - 12 to 15
-     - 150.41
+     - 167.69
      - R0
      - west
 
 Banks are stacked from the south edge up, bank 4c at the bottom of column
-c. Rows stop 2 um from every bank. The channels give rows of 25.16 um, and
+c. Rows stop 2 um from every bank. The channels give rows of 29.48 um, and
 no row beside a bank is shorter than that.
 
 Every port lies on the north edge, on M5, because that edge faces the top's
 horizontal channel in both rows of the array. Ports are grouped by the
 unit they serve, left to right as the data flows. The floorplan gives each
-group a stretch of the edge, and the pin placer packed each group inside it
-once. Since then every pin is placed where the committed LEF view
-(``views/pfr_part.lef``) has it, so that a change of the netlist moves no pin
-that the top routes to, and the pin placer takes only a pin that the view
-lacks:
+group a stretch of the edge, measured from its middle, and the pin placer
+packed each group inside it once. Since then every pin is placed where the
+committed LEF view (``views/pfr_part.lef``) has it, so that a change of the
+netlist moves no pin that the top routes to, and the pin placer takes only a
+pin that the view lacks. Where the view's outline is narrower than the
+floorplan's, its pins move by half the difference in whole pitches of the
+pin tracks, so that they keep their places relative to the middle of the
+edge:
 
 .. list-table::
    :header-rows: 1
@@ -449,20 +449,20 @@ lacks:
      - Stretch of the north edge
      - Pin centres as built
    * - ``rec_*``
-     - 50.1 to 76.9
-     - 62.12 to 76.52
+     - 58.76 to 85.51
+     - 70.76 to 85.16
    * - ``cfg_*``, ``rst``
-     - 76.9 to 82.7
-     - 77.10 to 82.67
+     - 85.51 to 91.36
+     - 85.74 to 91.31
    * - ``clk``
      - at the middle of the edge
-     - 83.58
+     - 92.22
    * - ``scan_*``, ``stat_*``
-     - 84.4 to 88.6
-     - 84.49 to 86.70
+     - 93.06 to 97.21
+     - 93.13 to 95.34
    * - ``list_*``
-     - 88.6 to 120.3
-     - 88.62 to 120.30
+     - 97.21 to 128.96
+     - 97.26 to 128.94
 
 ``clk`` is placed at the middle so that the clock and test unit at the
 crossing of the top's channels is equally far from all four partition clock
@@ -495,14 +495,14 @@ die is derived from the partition outline:
      - 9.024, so that the partition origin 2.16 + 9.024 = 11.184 is 233
        track pitches
    * - Column step, partition and vertical channel
-     - 167.13 + 11.88 = 179.01
-     - 179.04 (3,730 pitches), a channel of 11.91
+     - 184.41 + 11.88 = 196.29
+     - 196.32 (4,090 pitches), a channel of 11.91
    * - Row step, partition and horizontal channel
      - 179.82 + 11.88 = 191.70
      - 191.712 (3,994 pitches), a channel of 11.892
-   * - Core width, west band + column step + 167.13 + east band 52.92
-     - 408.078 (7,557 sites)
-     - 408.114, rounded up to 408.132 (7,558 sites)
+   * - Core width, west band + column step + 184.41 + east band 52.92
+     - 442.638 (8,197 sites)
+     - 442.674, rounded up to 442.692 (8,198 sites)
    * - Core height, row step + 179.82
      - 371.52 (1,376 rows)
      - 371.532, rounded up to 371.79 (1,377 rows)
@@ -510,27 +510,27 @@ die is derived from the partition outline:
      - 2.16
      - 2.16
    * - Die
-     - 412.398 x 375.84, 154,995.7 um2
-     - 412.452 x 376.11, 155,127.3 um2, aspect 1.10
+     - 446.958 x 375.84, 167,984.7 um2
+     - 447.012 x 376.11, 168,125.7 um2, aspect 1.19
 
-The as-built die is the one in ``DIEAREA`` of the top's ``final.def`` and in
-``die_area_um2`` of signoff-top-9, and the locked limit of 155,130 um2 was
-set from it. It is 131.7 um2 larger than planned, one site wider and one row
-taller, and both steps come from the track pitch. The west band and the
-vertical channel together grow by 0.036 um, which takes the core width past
-7,557 sites, so it rounds up by a whole site (20.3 um2 over the die's
-height). The horizontal channel grows by only 0.012 um, but that takes the
-core height 0.012 um past 1,376 rows, so it rounds up by a whole row of
-0.27 um (111.4 um2 over the die's width). The partition is not affected,
-since its own outline is laid out from the origin in whole sites and rows.
+The as-built die is the one in ``DIEAREA`` of the top's ``final.def``,
+against the locked limit of 168,300 um2. It is 141.0 um2 larger than
+planned, one site wider and one row taller, and both steps come from the
+track pitch. The west band and the vertical channel together grow by
+0.036 um, which takes the core width past 8,197 sites, so it rounds up by a
+whole site (20.3 um2 over the die's height). The horizontal channel grows by
+only 0.012 um, but that takes the core height 0.012 um past 1,376 rows, so it
+rounds up by a whole row of 0.27 um (120.7 um2 over the die's width). The
+partition is not affected, since its own outline is laid out from the origin
+in whole sites and rows.
 
 The east band is set by the macro pairs it holds. Each pair faces a shared
 channel of 18.4 um, which leaves 14.4 um of rows between the 2 um macro
 halos, and the band adds the 1.08 um halo of the partitions:
 2 x 16.72 + 18.4 + 1.08 = 52.92 um. As built, the site rounding of the core
-width falls in the east band, which is 52.938 um wide (x 357.354 to
-410.292), with a macro channel of 18.418 um. The 50 x 50 um monitor keep-out
-takes the north-east corner of the die, from x = 362.452 and y = 326.11. It
+width falls in the east band, which is 52.938 um wide (x 391.914 to
+444.852), with a macro channel of 18.418 um. The 50 x 50 um monitor keep-out
+takes the north-east corner of the die, from x = 397.012 and y = 326.11. It
 holds a hard placement blockage and routing obstructions on M1 to M7, and no
 bump is placed over it. The M8 and M9 mesh passes over it.
 
@@ -574,19 +574,21 @@ their 1.08 um halos, the channels, the keep-out and the hard blockages.
 
    * - Item, as built
      - Value
-   * - Top cells after the scan swap (12,453 cells, 3,718 scan flip-flops)
-     - 2,110.4 um2
+   * - Top cells after the scan swap (12,667 cells, 3,722 scan flip-flops)
+     - 2,121.9 um2
    * - Macros, 4 x 16.72 x 42 um
      - 2,809.0 um2
-   * - Placeable area at 64%, 4,919.4 / 0.64
-     - 7,686.6 um2
+   * - Placeable area at 64%, 4,930.9 / 0.64
+     - 7,704.5 um2
    * - East regions, 2 x 51.858 x 60.48
      - 6,272.7 um2
-   * - West band, (7,686.6 - 6,272.7) / 7.944, rounded up to whole rows
-     - 178.20 um (660 rows) from its north end, 63.99% at the floorplan
+   * - West band, (7,704.5 - 6,272.7) / 7.944, rounded up to whole rows
+     - 180.36 um (668 rows) from its north end
 
-The floorplan log gives the 4,919.4 um2 of cells and macros and the 178.20 um
-of west band, and the DEF blocks the band below y = 195.75.
+The floorplan log gives the 4,930.9 um2 of cells and macros and the 180.36 um
+of west band, and the DEF blocks the band below y = 193.59. The floorplan
+check reads 2,122 um2 of cells and 2,809 um2 of macros over 7,708 um2 of
+placeable area, 63.97%.
 
 The clock and test unit is held in a region of 15.91 x 2.7 um, ten rows
 at the middle of the crossing of the channels. A placement region keeps

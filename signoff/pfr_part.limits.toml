@@ -27,8 +27,10 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
-# outline at RTL freeze: the core of 167.13 x 179.82 um that the 63% starting
-# utilization gives at 16 banks, which is also the die
+# outline that the 63% starting utilization gives at 16 banks for the RTL with the
+# two-stage bank queues: 9,651 um2 of cells with their scan flip-flops and 11,236 um2
+# of banks at the floorplan, (9,651 + 11,236) / 0.63 = 33,154 um2 of core, which is
+# also the die, 184.41 x 179.82 um in whole sites
 [[goal]]
 figure = "die_area_um2"
-max = 30054
+max = 33200

@@ -88,8 +88,10 @@ figure = "list_interval_by_banks"
 value = "bench_list_interval_cycles * bench_counter_banks"
 max = 256
 
-# outline at RTL freeze: the die that the partition array, the 12 um channels,
-# the east macro band and the 64% starting utilization give (155,127 um2 measured)
+# the die that the partition array, the 12 um channels, the east macro band and the
+# 64% starting utilization give with the partition outline above: 155,127 um2 at a
+# partition width of 167.13 um, two partition widths more of 17.28 um each over the
+# 376.11 um height (about 168,150 um2), and a site and a row of rounding
 [[goal]]
 figure = "die_area_um2"
-max = 155130
+max = 168300

@@ -65,7 +65,7 @@ foreach {patterns low high} $pin_regions {
     }
   }
   set_io_pin_constraint -pin_names $ports \
-    -region top:[format %.3f [expr {$low * $core_width}]]-[format %.3f [expr {$high * $core_width}]]
+    -region top:[format %.3f [expr {$core_width / 2 + $low}]]-[format %.3f [expr {$core_width / 2 + $high}]]
 }
 foreach name $centre_pins {
   place_pin -pin_name $name -layer $pin_layer -location [list [expr {$core_width / 2}] $core_height] -force_to_die_boundary
@@ -115,19 +115,25 @@ foreach net {VDD VSS} {
 
 # Pins stand where the committed view has them, so that a change of the netlist moves no
 # pin that the top and chip integration route to. A pin that the view lacks is placed freely.
+# Where the outline is wider than the view's, the pins keep their places relative to the
+# middle of the edge, moved by whole pitches of the pin tracks.
 set view [open $::env(PROJECT_ROOT)/views/pfr_part.lef r]
 set view_pin ""
 set view_layer ""
 set view_pins 0
+set view_offset 0.0
 while {[gets $view line] >= 0} {
-  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+  if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> view_width view_height]} {
+    set view_offset [expr {round(($core_width - $view_width) / 2 / $macro_track_pitch) * $macro_track_pitch}]
+    puts [format "view outline %.3f um wide, pins moved by %.3f um" $view_width $view_offset]
+  } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
     set view_pin $name
   } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
     set view_layer $layer
   } elseif {$view_pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
     if {$view_layer eq $pin_layer} {
       place_pin -pin_name $view_pin -layer $pin_layer \
-        -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -location [list [expr {($x1 + $x2) / 2 + $view_offset}] [expr {($y1 + $y2) / 2}]] \
         -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
       incr view_pins
     }

@@ -6,19 +6,20 @@ set block_libs {SS {} TT {} FF {}}
 
 # floorplan
 set core_rows 666
-set core_sites 3095
+set core_sites 3415
 set bank_pattern {bank\D{0,3}(\d+)}
 set bank_columns 4
-set bank_channel_width 29.16
+set bank_channel_width 33.48
 set bank_gap [expr {12 * $macro_track_pitch}]
 set macro_halo 2.0
 set min_row_width 1.08
 set pin_layer M5
+# stretches of the north edge in um from its middle, where the clock pin stands
 set pin_regions {
-  {rec_*}            0.30 0.46
-  {cfg_* rst}        0.46 0.495
-  {scan_* stat_*}    0.505 0.53
-  {list_*}           0.53 0.72
+  {rec_*}            -33.45 -6.70
+  {cfg_* rst}        -6.70 -0.85
+  {scan_* stat_*}    0.85 5.00
+  {list_*}           5.00 36.75
 }
 set centre_pins {clk}
 
