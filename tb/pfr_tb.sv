@@ -980,7 +980,7 @@ module pfr_tb;
 
   task automatic lower_axi_reset();
     axi_aresetn = 1'b0;
-    axi_reset_from = cycle_number;
+    axi_reset_from = edge_count + 1;
     axi_reset_failed = 0;
     registers.reset();
     write_busy = 0;
