@@ -800,3 +800,80 @@ macros. A record of each row sits beside this table.
      - n/a
      - n/a
      - ``mutant_survivors.rst``
+   * - flow-outline-1
+     - 92dae5f
+     - both
+     - partition outline of 184.41 x 179.82 um at 63%, top of 447.012 x 376.11 um; layouts, floorplan check (62.99%, 63.97%) and ``--only timing``
+     - +25.5, +22.1
+     - 0
+     - +7.7, +14.6 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``outline.rst``
+   * - part-power-3
+     - 92dae5f
+     - pfr_part
+     - ``--only power,ir`` under the greedy workload: 137.01 mW, drop 0.326%; the top's functional variant counts it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``outline.rst``
+   * - part-slot-3
+     - 92dae5f
+     - pfr_part
+     - ``-D load=shift_slot --only power,ir``: 75.30 mW over the 2 ns slot, drop 0.168%; the top's slots 0 to 3 count it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``outline.rst``
+   * - part-shift-3
+     - 92dae5f
+     - pfr_part
+     - ``-D load=shift --only power,ir``: 17.03 mW over the 10 ns frame, 2.25 mW of leakage, drop 0.034%; the top's slot 4 counts the leakage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``outline.rst``
+   * - top-variants-1
+     - 99a4445
+     - pfr_top
+     - ``--only power,ir`` of the functional variant and of shift slots 0 and 4: 590.22 mW and 1.741%, 301.85 mW and 0.926%, 28.09 mW and 0.605%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``outline.rst``
+   * - signoff-clean-11
+     - 99a4445
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build: partition SIGNOFF PASS (29 passed), top SIGNOFF FAIL on gatesim (the bench's AXI reset check after the scan run); 25 steps passed, 1 failed
+     - +25.5, +22.1
+     - 0
+     - +7.7, +14.6 (FF)
+     - 0
+     - 0
+     - see record
+     - ``signoff_clean.rst``
+   * - signoff-clean-12
+     - ea43991
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build: SIGNOFF PASS at both levels (29 and 30 passed); 26 steps passed, 0 failed, 0 open
+     - +25.5, +22.1
+     - 0
+     - +7.7, +14.6 (FF)
+     - 0
+     - 0
+     - see record
+     - ``signoff_clean.rst``

@@ -578,3 +578,84 @@ Both whole runs rewrote ``runs/signoff.csv`` (32 figures of the partition,
 The top's slot 4 counts each partition at 2.19 mW of leakage against the
 2.20 mW of this run's partition shift run, a difference of 0.01 mW that no
 check compares.
+
+Partition outline at 63%
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition outline was derived again from the current netlist at 63%
+starting utilization, and both levels were laid out again (``outline.rst``,
+flow-outline-1). The top's power variants count the partition's power runs
+on that layout (commit 99a4445), and the floorplan-check row left
+``signoff/pending``.
+
+signoff-clean-11 ran ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone
+of 99a4445 with an empty build, from 09:51 to 11:54 (2 h 3 min). Every step
+passed except the top's whole run, which failed gate-level simulation in one
+run::
+
+    FAIL  gatesim      23 of 24 items passed, 1053 s
+            fail final/test=scan: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 478: AXI port active 10 cycles into the AXI reset: axi_awready 1 axi_wready 1 axi_arready 1 axi_bvalid 0 axi_rvalid 1, ...
+    SIGNOFF FAIL pfr_top (not signed off): 29 passed; failed: gatesim; not applicable: frozen, antenna, faults, record
+
+The fault was the bench's. The scan run clocks its six capture cycles by
+hand (nine core edges) while the cycle engine is off, so the cycle number
+that the bench took as the start of the AXI reset lagged the core edges by
+nine. The check, which allows 8 cycles, then judged the first core cycle of
+the reset as its tenth, before the synchronizers had passed the reset, and
+the handshake outputs still showed the state that the scan had left. The
+RTL and the final netlist of signoff-clean-10 passed only because that
+chain order left the five outputs low. Commit ea43991 counts the AXI reset
+from the next core edge, as the bench already counts the core reset. Before
+the new clean run, the bench was built on signoff-clean-11's top netlist in
+a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Bench
+     - ``test=scan``, seeds 1 to 3 and ones
+     - ``test=reset_axi``, seed 1
+   * - final netlist of signoff-clean-11
+     - before ea43991
+     - fails, 10 cycles into the AXI reset
+     - passes
+   * - final netlist of signoff-clean-11
+     - ea43991
+     - passes
+     - not run
+   * - the same, the register file's handshake hold flip-flop tied low
+     - ea43991
+     - fails, 8 cycles into the AXI reset
+     - fails, 8 cycles into the AXI reset
+
+Both layouts of signoff-clean-11 are byte for byte those of flow-outline-1
+(the same ``final.def`` at both levels).
+
+signoff-clean-12 ran ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone
+of ea43991 with an empty build, from 12:18 to 14:20 (2 h 2 min). Both
+layouts are again those of flow-outline-1. From
+``build/signoff_clean/summary.txt``, without the variants' verdict lines::
+
+    PASS signoff-part                 SIGNOFF PASS pfr_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+                                      func setup +0.0255 ns at SS, shift setup +0.0715 ns at SS, hold +0.0077 ns, 137.01 mW, drop 0.326%, die 33161 um2
+    PASS part-shift                   17.03 mW, drop 0.034%
+    PASS shift_slot_pfr_part          75.30 mW, drop 0.168%
+    PASS shift_slot_load              bound from the frame: 76.14 mW, 0.171%; the slot run is -1.1% and -1.8% from it
+    PASS floorplan-check
+    PASS signoff-top                  SIGNOFF PASS pfr_top: 30 passed; not applicable: frozen, antenna, faults, record
+                                      func setup +0.0221 ns at SS, shift setup +0.0547 ns at SS, hold +0.0146 ns, 590.22 mW, drop 1.741%, die 168126 um2
+    PASS top-shift-g0 to g3           301.85 to 301.89 mW, drop 0.926%
+    PASS top-shift-g4                 28.09 mW, drop 0.605%
+    signoff: 26 passed, 0 failed, 0 open in signoff/pending
+
+The other 17 steps passed as well. The floorplan check now reads::
+
+    pass: starting utilization 62.99% (cells 9651 um2, macros 11236 um2, placeable 33161 um2), target 63.0% within 1.0
+    pass: starting utilization 63.97% (cells 2122 um2, macros 2809 um2, placeable 7708 um2), target 64.0% within 1.0
+
+Gate-level simulation passed 24 of 24 runs at both levels, ``test=scan``
+with all four fills among them. The whole runs rewrote ``runs/signoff.csv``
+(32 figures of the partition, 35 of the top), which is committed as the
+record of the current layouts, and the pictures in ``runs/pictures`` are
+this run's. The figures against signoff-clean-10 stand in ``outline.rst``.
