@@ -183,7 +183,7 @@ Second review
        that slot's activity, and the worst result is held to the limit.
      - shift variant of the top's sign-off configuration, one a group
        (``-D load=shift -D group=N``)
-     - passes in all five slots (at most 0.768%, signoff-clean-10)
+     - passes in all five slots (at most 0.926%, signoff-clean-12)
 
 Review of the bank queue change
 -------------------------------
@@ -208,23 +208,24 @@ timing and a one-cycle core reset with a full queue held.
      - Covered by
      - Status
    * - Q1
-     - The partition starts at 69.5% against the requirements' 63%, since
-       the die is locked at the outline that 63% gave at RTL freeze and the
-       plain queues add about 1,100 um2 of flip-flops.
+     - The partition starts at 69.5% against the requirements' 63% on the
+       outline that 63% gave at RTL freeze, since the plain queues add
+       about 1,100 um2 of flip-flops.
      - moderate
-     - None in this change. A shallower plain queue, or an outline that the
-       locked limits do not hold, would be needed.
+     - The outline is derived again from this netlist at 63%: 184.41 x
+       179.82 um, with each bank channel 4.32 um wider and the rest in the
+       middle. The top grows to 447.012 x 376.11 um.
      - step ``floorplan-check`` of ``make signoff``
-     - open (``signoff/pending``)
+     - passes at 62.99% (signoff-clean-12)
    * - Q2
      - The plan gave the partition's chains and the top's slot load of the
        partition from before the change (10,220 scan flip-flops, 67.55 mW).
      - moderate
      - Chain table and slot load restated from the current layouts (13,676
-       scan flip-flops, 75.52 mW).
+       scan flip-flops, 75.30 mW).
      - chain view ``pfr_top.chains.txt`` (rebuilt check), step
        ``shift_slot_load`` of ``make signoff``
-     - passes (signoff-clean-10)
+     - passes (signoff-clean-12)
    * - Q3
      - Three updates of one cycle to one bank, with the ranker's closed
        edges following, leave the third unread at the window's read edges,
@@ -261,7 +262,7 @@ timing and a one-cycle core reset with a full queue held.
      - minor
      - None in the plan. The routed partition meets timing on the path.
      - whole sign-off run of ``pfr_part``
-     - passes (+17.3 ps, signoff-clean-10)
+     - passes (+25.5 ps, signoff-clean-12)
    * - Q7
      - The plan argued that fewer banks would make a smaller design, which
        the deeper queues at 8 banks no longer support.

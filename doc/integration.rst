@@ -23,8 +23,8 @@ Partition
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The partition is a ``CLASS BLOCK`` macro of 167.13 x 179.82 um (3,095 sites
-by 666 rows, 30,053.3 um2), and its core is its whole outline. Every signal
+The partition is a ``CLASS BLOCK`` macro of 184.41 x 179.82 um (3,415 sites
+by 666 rows, 33,160.6 um2), and its core is its whole outline. Every signal
 pin lies on the north edge, on M5, as a shape 0.024 um wide and 0.084 um deep
 (y 179.736 to 179.82). The pins are grouped by the unit they serve, left to
 right as the data flows:
@@ -37,25 +37,25 @@ right as the data flows:
      - x of the pin centres
    * - ``rec_valid``, ``rec_source``, ``rec_path``, ``rec_mark``, ``rec_stop``
      - 121
-     - 62.12 to 76.52
+     - 70.76 to 85.16
    * - ``cfg_*``
      - 31
-     - 77.10 to 80.46
+     - 85.74 to 89.10
    * - ``rst``
      - 1
-     - 82.67
+     - 91.31
    * - ``clk``
      - 1
-     - 83.58, the middle of the edge
+     - 92.22, the middle of the edge
    * - ``stat_sweep_done``, ``stat_overflow``
      - 2
-     - 84.49 to 84.59
+     - 93.13 to 93.23
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 17
-     - 84.68 to 86.70
+     - 93.32 to 95.34
    * - ``list_*``
      - 112
-     - 88.62 to 120.30
+     - 97.26 to 128.94
 
 The 285 signal pins are 163 inputs and 122 outputs. No path runs from an
 input pin to an output pin, and the top registers its side of every pin next
@@ -76,7 +76,7 @@ Obstructions
 The abstract obstructs M1 to M6 and the threshold-voltage implant layers over
 the whole outline, extended 0.023 um past the south and north edges. On M5 the
 obstruction is cut back between y = 179.436 and the edge, leaving a window
-above each pin group between x 62.01 and 120.41, through which the top reaches
+above each pin group between x 70.65 and 129.05, through which the top reaches
 the pins from its channel. M7, M8 and M9 are free. Over a partition the top
 routes signals on M7 only, north to south, beside its own M7 straps.
 
@@ -86,8 +86,8 @@ Top
 Outline
 ~~~~~~~
 
-The die is 412.452 x 376.11 um (155,127.3 um2), with the core inset by
-2.16 um on every side (408.132 x 371.79 um). The four partitions form a
+The die is 447.012 x 376.11 um (168,125.7 um2), with the core inset by
+2.16 um on every side (442.692 x 371.79 um). The four partitions form a
 2 x 2 array. ``u_partN`` lies in column N mod 2 and row N div 2, and the north
 row is mirrored about the x axis (``FS`` in the DEF), so every partition's
 pin edge faces the horizontal channel.
@@ -102,24 +102,24 @@ pin edge faces the horizontal channel.
      - (11.184, 2.160)
      - ``N``
    * - ``u_part1``
-     - (190.224, 2.160)
+     - (207.504, 2.160)
      - ``N``
    * - ``u_part2``
      - (11.184, 193.872)
      - ``FS``
    * - ``u_part3``
-     - (190.224, 193.872)
+     - (207.504, 193.872)
      - ``FS``
 
 Partition origins are whole multiples of 0.048 um, the pitch of the M4 and
 M5 tracks, so that the partition pins fall on the top's tracks. The vertical
-channel is therefore 11.91 um wide (x 178.314 to 190.224) and the horizontal
+channel is therefore 11.91 um wide (x 195.594 to 207.504) and the horizontal
 one 11.892 um (y 181.98 to 193.872). The vertical channel carries a soft
 placement blockage, so that placement leaves it to repeaters, and the
 horizontal channel holds the dispatch registers beside each partition's
 pins.
 
-The east band (x 357.354 to 410.292) holds the list store macros at its south
+The east band (x 391.914 to 444.852) holds the list store macros at its south
 end (y 2.16) and the feedback queue macros 2.21 um below the keep-out
 (y 281.904), each pair as ``MY`` and ``R0`` across an 18.42 um channel. The
 band between them (y 62.64 to 265.63) and a strip 5.1 um wide west of the
@@ -131,7 +131,7 @@ Monitor keep-out
 ~~~~~~~~~~~~~~~~
 
 The process, voltage and thermal monitor cluster takes the north-east corner
-of the die, x 362.452 to 412.452 and y 326.11 to 376.11. The DEF gives it a
+of the die, x 397.012 to 447.012 and y 326.11 to 376.11. The DEF gives it a
 hard placement blockage and routing obstructions on M1 to M7, and no bump
 lies over it. The square is left to the chip's monitor cluster on M1 to M7.
 The block's M8 and M9 mesh passes over it, so those layers are not free
@@ -162,12 +162,12 @@ Pins by edge
      - ``fb_valid``, ``fb_ready``, ``fb_data``
      - 130
      - M4, M6
-     - y 276.88 to 307.86
+     - y 276.75 to 308.46
    * - South
      - ``steer_*``
      - 51
      - M5
-     - x 379.88 to 391.31
+     - x 417.13 to 425.00
    * - North
      - ``scan_in[39:32]``, ``scan_out[39:32]``
      - 16
@@ -182,19 +182,19 @@ Pins by edge
      - ``scan_in[31:0]``
      - 32
      - M5
-     - x 138.35 to 178.28
+     - x 155.63 to 195.56
    * - North
      - ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``, ``clk``
      - 5
      - M5
-     - x 178.38 to 186.44, above the vertical channel
+     - x 195.66 to 202.48, above the vertical channel
    * - North
      - ``scan_out[31:0]``
      - 32
      - M5
-     - x 190.28 to 230.22
+     - x 207.56 to 247.50
 
-The supply pins of the top are its M9 straps, 68 of ``VDD`` and 67 of
+The supply pins of the top are its M9 straps, 74 of ``VDD`` and 73 of
 ``VSS``, 2.0 um wide.
 
 Power grid and bumps
@@ -233,13 +233,13 @@ The top joins each partition's grid from M7. Its 0.288 um M7 pairs cross all
 every crossing, and to the M8 mesh above. No top strap below M7 enters a
 partition.
 
-Bumps lie on a 50 um grid centred on the die, 8 columns at
-x = 31.226 + 50i and 8 rows at y = 13.055 + 50j, ``VDD`` where i + j is even
-and ``VSS`` elsewhere. The one position over the keep-out (i = j = 7) is left
-empty, which leaves 31 ``VDD`` and 32 ``VSS`` bumps. The floorplan writes the
-centres to ``build/pfr_top/bumps.txt``. Sign-off takes each 16 um pad as its
-source, as points every 1.6 um along each of its own net's M9 straps under
-the pad (30 points a bump, 930 for ``VDD`` and 960 for ``VSS``), listed in
+Bumps lie on a 50 um grid centred on the die, 9 columns at
+x = 23.506 + 50i and 8 rows at y = 13.055 + 50j, ``VDD`` where i + j is even
+and ``VSS`` elsewhere. The one position over the keep-out (i = 8, j = 7) is
+left empty, which leaves 36 ``VDD`` and 35 ``VSS`` bumps. The floorplan writes
+the centres to ``build/pfr_top/bumps.txt``. Sign-off takes each 16 um pad as
+its source, as points every 1.6 um along each of its own net's M9 straps under
+the pad (30 points a bump, 1,080 for ``VDD`` and 1,050 for ``VSS``), listed in
 ``signoff/pfr_top.bumps.toml``. The partition's own sign-off takes its 126
 M6 pin shapes of each net as ideal sources.
 
@@ -256,9 +256,10 @@ running and every macro at 3 mW. Shift load is a random-fill shift, taken over
 one group's 2 ns slot. The measured drops and their sums stand in the table
 of the section Sign-off figures.
 
-The top's worst ``VDD`` drop sits at the odd list store macro in the
-south-east corner, and its worst ``VSS`` drop at ``u_part0``
-(signoff-clean-10). The north-east corner under the keep-out, which has no
+The top's worst ``VDD`` drop lies in ``u_part0`` and its worst ``VSS`` drop
+at the odd list store macro in the south-east corner, which sits beside a
+``VDD`` bump with its nearest ``VSS`` bumps about 50 um away
+(signoff-clean-12). The north-east corner under the keep-out, which has no
 bump overhead, is not the worst point.
 
 Clocks
@@ -295,10 +296,10 @@ Clocks
 
 ``clk`` enters on the north edge above the vertical channel and runs to the
 clock and test unit, which is held in a region of 15.91 x 2.7 um at the
-crossing of the channels (x 176.31 to 192.22, y 186.57 to 189.27). There
+crossing of the channels (x 193.59 to 209.50, y 186.57 to 189.27). There
 five group multiplexers (an ``AO22`` cell with an inverter on its select)
 pass either the core clock or the group's shift pulses. Groups 0 to 3 drive
-the ``clk`` pins of ``u_part0`` to ``u_part3``, each about 95 um (Manhattan)
+the ``clk`` pins of ``u_part0`` to ``u_part3``, each about 104 um (Manhattan)
 from the centre of the unit's region, and group 4 drives the top's own
 tree. The partition's own tree lies behind its pin.
 
@@ -492,16 +493,16 @@ stage, and the rebuilt check holds them.
      - Farthest site from a spare of each kind
    * - ``pfr_part``
      - 25 um
-     - 50
-     - 650
-     - 83.83 um2
-     - 25.3 to 28.7 um
+     - 58
+     - 754
+     - 97.25 um2
+     - 24.8 to 26.3 um
    * - ``pfr_top``
      - 70 um
-     - 17
-     - 221
-     - 28.50 um2
-     - 53.2 to 57.1 um
+     - 20
+     - 260
+     - 33.53 um2
+     - 53.6 to 58.6 um
 
 Distances are Manhattan, from the lower-left corner of each row site to that
 of the nearest spare of the kind, as ``scripts/spare_reach.py`` measures them
@@ -590,16 +591,16 @@ counted into every arc of the view.
      - Latest insertion of a rising ``clk`` edge, at 0 to 319 ps of input slew
    * - SS
      - 0.63 V, 100 C
-     - 729.9 ps
-     - 232.0 to 251.6 ps
+     - 724.0 ps
+     - 211.6 to 231.7 ps
    * - TT
      - 0.70 V, 25 C
-     - 585.8 ps
-     - 178.7 to 191.5 ps
+     - 568.4 ps
+     - 166.5 to 179.9 ps
    * - FF
      - 0.77 V, 0 C
-     - 514.6 ps
-     - 151.7 to 160.7 ps
+     - 510.0 ps
+     - 143.6 to 153.3 ps
 
 Each view holds setup and hold arcs against the rising edge of ``clk`` on all
 162 inputs other than ``clk`` (``scan_en`` and ``scan_in`` included),
@@ -607,7 +608,7 @@ clock-to-output arcs on all 122 outputs, the clock insertion, and the minimum
 pulse width and minimum period of ``clk``. It has no combinational arc, since
 no path runs from an input pin to an output pin, and no power data. The
 partition's internal paths appear only through the minimum period. At SS it is
-729.9 ps, the 741 ps period less the 11.1 ps of setup slack in the flow's final
+724.0 ps, the 741 ps period less the 17.0 ps of setup slack in the flow's final
 report of the partition. One view serves both modes. In shift the top times
 the same arcs against the group clock that reaches the partition's ``clk``.
 
@@ -626,18 +627,18 @@ by 10% early and late in every timing run at every corner
 constraints), twice the 5% of the other cells, and counts its power at 3 mW
 under the workload. The following figures are therefore estimates.
 
-* Every path that touches a macro, which includes the partition's worst
-  functional setup path (bank 5's read data into its port register), the
-  top's worst shift hold path (into the odd list store macro) and the top's
-  other paths through the list store and the feedback queue.
+* Every path that touches a macro, which includes the top's worst
+  functional hold path (into the odd list store macro) and the top's other
+  paths through the list store and the feedback queue.
 * All power and drop figures at both levels, through the macros' 3 mW.
 * Every top figure at a partition pin, which rests on the partition's
   Liberty view. These include the top's worst functional and shift setup
-  paths (into ``u_part0``'s ``scan_in[4]`` and ``scan_en``).
+  paths (into ``u_part3``'s ``scan_in[4]`` and ``u_part0``'s ``scan_en``)
+  and its worst shift hold path (into ``u_part3``'s ``scan_in[1]``).
 * The top's power and drop, which take each partition at one stated figure:
-  136.94 mW under the workload (the partition's power run part-power-2),
-  75.52 mW in shift slots 0 to 3 (the partition's slot run part-slot-2) and
-  its leakage of 2.19 mW in slot 4.
+  137.01 mW under the workload (the partition's power run part-power-3),
+  75.30 mW in shift slots 0 to 3 (the partition's slot run part-slot-3) and
+  its leakage of 2.25 mW in slot 4 (the partition's shift run part-shift-3).
 * The partition's shift drop over its slot, which is taken in a power mode
   whose clock pulses every 2 ns (``runs/shift_slot.rst``).
 
@@ -646,10 +647,11 @@ The table of the next section marks each figure that is an estimate.
 Sign-off figures
 ----------------
 
-The figures below are those of the current layouts (commit 9bf429f), from
+The figures below are those of the current layouts (commit ea43991), from
 one clean run of ``make signoff SIGNOFF_ARGS=--record`` from an empty build,
-signoff-clean-10: its whole sign-off runs of both levels, its power
-variants, its flat timing and the project's targets check.
+signoff-clean-12: its whole sign-off runs of both levels, its power
+variants, its flat timing, the floorplan check and the project's targets
+check.
 
 .. list-table::
    :header-rows: 1
@@ -660,163 +662,171 @@ variants, its flat timing and the project's targets check.
      - Run
      - Basis
    * - Partition die area
-     - 30,054 um2
-     - 30,053.3 um2
-     - signoff-clean-10
+     - 33,200 um2
+     - 33,160.6 um2
+     - signoff-clean-12
      - measured
    * - Top die area
-     - 155,130 um2
-     - 155,127.3 um2
-     - signoff-clean-10
+     - 168,300 um2
+     - 168,125.7 um2
+     - signoff-clean-12
+     - measured
+   * - Partition, starting utilization
+     - 63% within 1.0
+     - 62.99%
+     - signoff-clean-12
+     - measured
+   * - Top, starting utilization
+     - 64% within 1.0
+     - 63.97%
+     - signoff-clean-12
      - measured
    * - Partition, functional setup at SS
      - 0
-     - +17.3 ps, bank 5's read data into its port register
-     - signoff-clean-10
-     - estimate (macro)
+     - +25.5 ps, within the ranker's divider
+     - signoff-clean-12
+     - measured
    * - Partition, shift setup at SS
      - 0
-     - +58.2 ps, ``scan_en`` into a bank queue's clock gate
-     - signoff-clean-10
+     - +71.5 ps, ``scan_en`` into a merge clock gate
+     - signoff-clean-12
      - measured
    * - Partition, hold at FF, both modes
      - 0
-     - +8.9 ps
-     - signoff-clean-10
+     - +7.7 ps
+     - signoff-clean-12
      - measured
    * - Partition, clock pin slew at TT
      - 60 ps
-     - 28.9 ps
-     - signoff-clean-10
+     - 30.9 ps
+     - signoff-clean-12
      - measured
    * - Partition, mean clock arrival at SS, from ``clk``
      -
-     - 232.1 ps
-     - signoff-clean-10
+     - 208.9 ps
+     - signoff-clean-12
      - measured
    * - Top, functional setup at SS
      - 0
-     - +20.9 ps, ``scan_in[4]`` into ``u_part0/scan_in[4]``
-     - signoff-clean-10
+     - +22.1 ps, ``scan_in[28]`` into ``u_part3/scan_in[4]``
+     - signoff-clean-12
      - estimate (abstract)
    * - Top, shift setup at SS
      - 0
-     - +59.1 ps, sampled scan enable into ``u_part0/scan_en``
-     - signoff-clean-10
+     - +54.7 ps, sampled scan enable into ``u_part0/scan_en``
+     - signoff-clean-12
      - estimate (abstract)
    * - Top, functional hold at FF
      - 0
-     - +13.5 ps, ``scan_in[37]`` into the register file
-     - signoff-clean-10
-     - measured
+     - +16.8 ps, a list store register into the odd list store macro
+     - signoff-clean-12
+     - estimate (macro)
    * - Top, shift hold at FF
      - 0
-     - +14.3 ps, a list store register into the odd list store macro
-     - signoff-clean-10
-     - estimate (macro)
+     - +14.6 ps, ``scan_in[25]`` into ``u_part3/scan_in[1]``
+     - signoff-clean-12
+     - estimate (abstract)
    * - Top, minimum period at each partition ``clk`` at SS
      - 0
-     - +11.1 ps
-     - signoff-clean-10
+     - +17.0 ps
+     - signoff-clean-12
      - estimate (abstract)
    * - Top, mean clock arrival at SS, from ``clk``
      -
-     - 399.5 ps (core), 406.5 ps (AXI)
-     - signoff-clean-10
+     - 414.9 ps (core), 389.5 ps (AXI)
+     - signoff-clean-12
      - measured
    * - Top, clock pin slew at TT
      - 60 ps
-     - 27.1 ps
-     - signoff-clean-10
+     - 29.3 ps
+     - signoff-clean-12
      - measured
    * - Flat timing, functional setup at SS and hold at FF
      - 0
-     - +12.8 ps, +9.0 ps
-     - signoff-clean-10
+     - +20.6 ps, +2.7 ps
+     - signoff-clean-12
      - estimate (macro)
    * - Core clock skew across the hierarchy, SS
      - 120 ps
-     - 81.8 ps
-     - signoff-clean-10
+     - 117.3 ps
+     - signoff-clean-12
      - measured
    * - Partition power under the workload, TT
      -
-     - 136.9 mW
-     - signoff-clean-10
+     - 137.0 mW
+     - signoff-clean-12
      - estimate (macro)
    * - Top power under the workload, TT
      -
-     - 590.1 mW, with the partitions
-     - signoff-clean-10
+     - 590.2 mW, with the partitions
+     - signoff-clean-12
      - estimate (abstract, macro)
    * - Partition drop, functional
      - 0.6%
-     - 0.307% VDD (2.15 mV), 0.266% VSS (1.86 mV)
-     - signoff-clean-10
+     - 0.326% VDD (2.28 mV), 0.311% VSS (2.17 mV)
+     - signoff-clean-12
      - estimate (macro)
    * - Top drop, functional
      - 1.8%
-     - 1.682% VDD (11.77 mV), 1.263% VSS (8.84 mV)
-     - signoff-clean-10
+     - 1.698% VDD (11.9 mV), 1.741% VSS (12.2 mV)
+     - signoff-clean-12
      - estimate (abstract, macro)
    * - Both levels, functional, sum of the above
      - 2.4% (3% at 1.25 times)
-     - 1.989% VDD and 1.529% VSS, 2.49% and 1.91% at 1.25 times
-     - signoff-clean-10
+     - 2.025% VDD and 2.052% VSS, 2.53% and 2.56% at 1.25 times
+     - signoff-clean-12
      - estimate
    * - Top drop, shift slots 0 to 3
      - 1.8%
-     - 0.768% VDD, 0.690% VSS (302.75 to 302.80 mW)
-     - signoff-clean-10
+     - 0.926% VDD, 0.920% VSS (301.85 to 301.89 mW)
+     - signoff-clean-12
      - estimate (abstract)
    * - Top drop, shift slot 4
      - 1.8%
-     - 0.558% VDD, 0.398% VSS (27.74 mW)
-     - signoff-clean-10
+     - 0.416% VDD, 0.605% VSS (28.09 mW)
+     - signoff-clean-12
      - estimate (abstract, macro)
    * - Partition drop, over a shift frame
      - 0.6%
-     - 0.028% (17.03 mW)
-     - signoff-clean-10
+     - 0.034% (17.03 mW)
+     - signoff-clean-12
      - estimate (macro)
    * - Partition drop, over its shift slot
      - 0.6%
-     - 0.133% VDD, 0.123% VSS (75.52 mW)
-     - signoff-clean-10
+     - 0.168% VDD, 0.155% VSS (75.30 mW)
+     - signoff-clean-12
      - estimate (macro)
    * - Staggered shift simulation on the final netlists
      - no mismatch
      - 90,308 scan outputs over 5,177 shifts a group
-     - signoff-clean-10
+     - signoff-clean-12
      - measured
    * - Spare reach, farthest row site from a spare of each kind
      - 30 um, 60 um (own bounds)
-     - 28.7 um partition, 57.1 um top
-     - signoff-clean-10
+     - 26.3 um partition, 58.6 um top
+     - signoff-clean-12
      - measured
 
-Signed off and open
-~~~~~~~~~~~~~~~~~~~
+Signed off
+~~~~~~~~~~
 
-The current layouts were signed off by the clean run signoff-clean-10. Both
+The current layouts were signed off by the clean run signoff-clean-12. Both
 levels had SIGNOFF PASS, the partition with 29 checks passed and the top
 with 30 checks passed, among them the levels check on the partition's
 passing run. Frozen, antenna, faults and record did not apply at either
 level, nor levels at the partition. With ``--record``, the record check
 wrote the figures (32 of the partition, 35 of the top) and compared none.
-The project's own checks of the same run passed: the
-flow results, the four-state reset check, the staggered shift simulation,
-flat timing, the shift-mode hold report, the targets, the bump sources, the
-equivalence of both final netlists with the RTL, the spare reach and check,
-and the partition's slot load against the top's slot variants. The
+The project's own checks of the same run passed: the flow results, the
+four-state reset check, the staggered shift simulation, flat timing, the
+shift-mode hold report, the targets, the floorplan check, the bump sources,
+the equivalence of both final netlists with the RTL, the spare reach and
+check, and the partition's slot load against the top's slot variants. The
 committed views (``views/``) are held by the rebuilt check. The run's
-summary counts 25 steps passed, none failed and one open in
-``signoff/pending``.
+summary counts 26 steps passed, none failed and none open, and
+``signoff/pending`` is empty.
 
-The open step is the floorplan check. Its only failure is the partition's
-starting utilization, 69.5% against the requirements' 63% (within 1.0),
-which ``signoff/pending`` lists and which stays open. The partition's drop
-over its 2 ns shift slot is taken by sign-off in a power mode whose clock
-pulses every 2 ns (``runs/shift_slot.rst``), at 0.133% against 0.6%. The
-mutant survivors, three in the partition's control logic and three at the
-top, stay listed with their study in ``runs/mutant_survivors.rst``.
+The core clock skew across the hierarchy, the top's hold buffers (6.9% of
+its cell area against 7%), the skew within shift group 4 (56.8 ps against
+60 ps) and the top's functional drop pass with little margin. The mutant
+survivors, three in the partition's control logic and three at the top,
+stay listed with their study in ``runs/mutant_survivors.rst``.

@@ -708,21 +708,21 @@ use, and it stays off the chains.
      - ``SDFHx1``
      - 0.365
 
-A cluster's 13 spares take 1.68 um2, 1.72 um2 with the tie cell. About 1% of the
-placed standard-cell area (8,889 um2 in the partition and 2,740 um2 at the
-top, taps, fill and decap aside, in run signoff-clean-5) gives about 50
-clusters in the partition and 16 at the top. The clusters stand on a regular
-grid of square tiles over the core, one in each tile with at least 20 um of
-row, at the row point nearest the tile's centre. A 25 um grid gives 50
-clusters in the partition (650 spares, 83.83 um2, 0.94%), which cover the
-banks' channels, the merge and the ranker alike. A 70 um grid gives 17 at the
-top (221 spares, 28.50 um2, 1.04%), over the west band and the channels that
-hold the lanes and dispatch, the east band with the feedback builder and list
-store, the south region with steering and the north region with the
-register file and the clock and test unit.
+A cluster's 13 spares take 1.68 um2, 1.72 um2 with the tie cell. About 1%
+of the placed standard-cell area (10,811 um2 in the partition and 2,815 um2
+at the top, taps, fill and decap aside) is about 63 clusters in the
+partition and 16 at the top. The clusters stand on a regular grid of square
+tiles over the core, one in each tile with at least 20 um of row, at the row
+point nearest the tile's centre. A 25 um grid gives 58 clusters in the
+partition (754 spares, 97.25 um2, 0.90%), which cover the banks' channels,
+the merge and the ranker alike. A 70 um grid gives 20 at the top (260
+spares, 33.53 um2, 1.19%), over the west band and the channels that hold the
+lanes and dispatch, the east band with the feedback builder and list store,
+the south region with steering and the north region with the register file
+and the clock and test unit.
 
-The farthest row site from a spare of any kind is 28.7 um in the partition
-and 57.1 um at the top, Manhattan, as ``scripts/spare_reach.py`` measures
+The farthest row site from a spare of any kind is 26.3 um in the partition
+and 58.6 um at the top, Manhattan, as ``scripts/spare_reach.py`` measures
 them on the routed DEF. ``make signoff`` holds them to 30 um and 60 um.
 
 Spares are created after the timing-driven global placement and legalized
@@ -776,7 +776,7 @@ window, and a partition has only its 10 ns group clock, so the partition's
 slot is taken in a power mode of its own (``-D load=shift_slot``), in which
 the same run with ``+shift_slot`` pulses the partition's clock every 2 ns.
 That delivers one frame's switching in each 2 ns cycle. The top states each
-partition at that slot load (75.52 mW) in slots 0 to 3 and at its leakage
+partition at that slot load (75.30 mW) in slots 0 to 3 and at its leakage
 in slot 4, and the top's macros at one access per slot in slot 4.
 
 RTL freeze

@@ -12,7 +12,7 @@ steering, an AXI4-Lite register file and the clock and test unit with its
 staggered shift clocks. The design has 238,164 cells over both levels and
 68 macros.
 
-![Top level: four partitions, the east macro band, the keep-out and the M8 and M9 mesh (run signoff-clean-10)](runs/pictures/pfr_top_small.png)
+![Top level: four partitions, the east macro band, the keep-out and the M8 and M9 mesh (run signoff-clean-12)](runs/pictures/pfr_top_small.png)
 
 ## State
 
@@ -20,19 +20,24 @@ The RTL has been repaired for three faults: the AXI handshake outputs
 after a power-up or both resets, the lane credits after a one-cycle core
 reset, and the sustained rate of 8 records a cycle, which an 8-update bank
 queue did not keep. Each fault has a bench test that failed on the earlier
-RTL (`runs/rtl_repair.rst`). Both levels were laid out again, and the clean
-run signoff-clean-10 (commit 9bf429f, `make signoff SIGNOFF_ARGS=--record`
-from an empty build, 1 h 57 min) signed both off: SIGNOFF PASS for the
-partition with 29 checks passed and for the top with 30 checks passed, the
-levels check among them. The project's own checks passed except one, which
-stays open in `signoff/pending`. The partition's starting utilization is
-69.5% against the requirements' 63%, because the die is locked at the
-outline that 63% gave at RTL freeze and the repaired bank queues added
-about 1,420 um2 of cells. The summary reads 25 passed, 0 failed and 1 open.
-The runs are recorded in `runs/signoff_clean.rst` and the repair in
-`runs/rtl_repair.rst`.
+RTL (`runs/rtl_repair.rst`). The partition outline was then derived again
+from that RTL at 63% starting utilization (184.41 x 179.82 um), and both
+levels were laid out again (`runs/outline.rst`). The clean run
+signoff-clean-12 (commit ea43991, `make signoff SIGNOFF_ARGS=--record` from
+an empty build, 2 h 2 min) signed both off: SIGNOFF PASS for the partition
+with 29 checks passed and for the top with 30 checks passed, the levels
+check among them. The summary reads 26 passed, 0 failed and 0 open, and
+`signoff/pending` is empty. The runs are recorded in
+`runs/signoff_clean.rst`.
 
-Spare cells stand in both levels (650 in the partition, 221 at the top) for
+Several figures of the current layouts pass with little margin: the core
+clock skew across the hierarchy (117.3 ps against 120 ps), the top's hold
+buffers (6.9% against 7%), the skew within shift group 4 (56.8 ps against
+60 ps), the top's functional drop (1.741% against 1.8%) and the flat
+functional hold at FF (+2.7 ps). They are listed with what is known of their
+causes in `runs/outline.rst`.
+
+Spare cells stand in both levels (754 in the partition, 260 at the top) for
 metal-only changes. The two metal-only rehearsals of release 1.1 name nets
 of that layout and run at commit 54ce8ef.
 
@@ -45,43 +50,41 @@ review or a failing test.
 
 ## Targets
 
-Figures are from run signoff-clean-10 (commit 9bf429f, the layouts of the
+Figures are from run signoff-clean-12 (commit ea43991, the layouts of the
 current commit) unless a row names another run. Slack is at SS with 5% OCV
-and the specification's uncertainty. Rows marked open stand in
-`signoff/pending`.
+and the specification's uncertainty.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, partition | 741 ps, setup and hold clean at SS and FF | setup +17.3 ps func, +58.2 ps shift; hold +8.9 ps at FF | signoff-clean-10 |
-| Core clock, top | 741 ps | setup +20.9 ps func, +59.1 ps shift; hold +13.5 ps func and +14.3 ps shift at FF | signoff-clean-10 |
-| Flat timing across the hierarchy | clean | func setup +12.8 ps, hold +9.0 ps at FF; shift setup +57.6 ps, hold +9.0 ps at FF; group 4's clock select against its own pulse fall +365.3 ps at FF, +679.3 ps at SS | signoff-clean-10 |
-| Throughput | 8 records a cycle | 8.000 at 16 banks (16,384 cycles, 131,072 records) and 8.000 at 8 banks (20,480 cycles, 163,840 records), no lane ever short of a credit | signoff-clean-10 (bench, 16 banks); ci-9bf429f (bench-banks8) |
-| List interval | 16 cycles at 16 banks | 16.000 (32.000 at 8 banks) | signoff-clean-10 (bench); ci-9bf429f |
-| Cells, partition | 98,200 (the specification's limit), 56,500 planned (`doc/plan.rst`) | 56,426 synthesized, 68,172 placed with 650 spares | signoff-clean-10 |
-| Cells, top's own | 25,000 (the specification's limit), 12,700 planned | 12,667 synthesized, 19,719 placed with 221 spares | signoff-clean-10 |
-| Die area | 30,054 um2 partition, 155,130 um2 top (goals) | 30,053.3 and 155,127.3 um2 | signoff-clean-10 |
-| Starting utilization | 63% partition, 64% top (requirements) | partition 69.5%, open (`signoff/pending`); top 63.97% | signoff-clean-10 (floorplan-check) |
-| SLVT share | at most 32% of cells | 10.0% partition, 12.1% top | signoff-clean-10 (targets) |
-| Hold buffers | under 7% of cell area | 3.4% partition, 3.3% top | signoff-clean-10 (targets) |
-| Core clock skew across the hierarchy | 120 ps | 81.8 ps over every register of both levels, flat at SS | signoff-clean-10 (targets) |
-| Skew within a shift group | 60 ps | 47.1 ps partition, 46.1 ps top group 4, common-path pessimism removed (55.9 and 71.6 ps without) | signoff-clean-10 (targets) |
-| Static IR drop, partition | 0.6% | 0.307% functional (136.94 mW); 0.133% over the 2 ns shift slot (75.52 mW); 0.028% over a 10 ns frame | signoff-clean-10 |
-| Static IR drop, top | 1.8% | 1.682% functional (590.10 mW); 0.768% in shift slots 0 to 3 and 0.558% in slot 4 | signoff-clean-10 |
-| Clock pin slew at TT | 60 ps | 28.9 ps partition, 27.1 ps top | signoff-clean-10 |
-| Shift through every chain | passes on the final netlists | 90,308 scan outputs over 5,177 shifts a group, no mismatch | signoff-clean-10 |
-| Shift-mode hold at FF, flat | clean | +9.0 ps within groups 0 to 3, +15.0 ps within group 4 (`runs/shift_hold.rst`) | signoff-clean-10 |
-| Equivalence with the RTL | proved | 2,163 points partition, 1,166 top | signoff-clean-10 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; mutants 30 of 30 and 17 of 20 partition, 28 of 30 and 19 of 20 top | signoff-clean-10 |
-| Gate-level simulation | every run, every start | 24 of 24 at both levels | signoff-clean-10 |
-| Spare cells | about 1% of the placed cell area, every kind within reach | farthest row site from a spare of each kind 28.7 um partition (bound 30 um), 57.1 um top (bound 60 um) | signoff-clean-10 (spare-reach) |
+| Core clock, partition | 741 ps, setup and hold clean at SS and FF | setup +25.5 ps func, +71.5 ps shift; hold +7.7 ps at FF | signoff-clean-12 |
+| Core clock, top | 741 ps | setup +22.1 ps func, +54.7 ps shift; hold +16.8 ps func and +14.6 ps shift at FF | signoff-clean-12 |
+| Flat timing across the hierarchy | clean | func setup +20.6 ps, hold +2.7 ps at FF; shift setup +49.1 ps, hold +7.7 ps at FF; group 4's clock select against its own pulse fall +211.3 ps at FF, +383.9 ps at SS | signoff-clean-12 |
+| Throughput | 8 records a cycle | 8.000 at 16 banks (16,384 cycles, 131,072 records) and 8.000 at 8 banks (20,480 cycles, 163,840 records), no lane ever short of a credit | signoff-clean-12 (bench, 16 banks); ci-ea43991 (bench-banks8) |
+| List interval | 16 cycles at 16 banks | 16.000 (32.000 at 8 banks) | signoff-clean-12 (bench); ci-ea43991 |
+| Cells, partition | 98,200 (the specification's limit), 56,500 planned (`doc/plan.rst`) | 56,426 synthesized, 68,399 placed with 754 spares | signoff-clean-12 |
+| Cells, top's own | 25,000 (the specification's limit), 12,700 planned | 12,667 synthesized, 20,407 placed with 260 spares | signoff-clean-12 |
+| Die area | 33,200 um2 partition, 168,300 um2 top (goals) | 33,160.6 and 168,125.7 um2 | signoff-clean-12 |
+| Starting utilization | 63% partition, 64% top (requirements) | 62.99% partition, 63.97% top | signoff-clean-12 (floorplan-check) |
+| SLVT share | at most 32% of cells | 13.4% partition, 7.1% top | signoff-clean-12 (targets) |
+| Hold buffers | under 7% of cell area | 3.6% partition, 6.9% top | signoff-clean-12 (targets) |
+| Core clock skew across the hierarchy | 120 ps | 117.3 ps over every register of both levels, flat at SS | signoff-clean-12 (targets) |
+| Skew within a shift group | 60 ps | 47.6 ps partition, 56.8 ps top group 4, common-path pessimism removed (55.7 and 83.1 ps without) | signoff-clean-12 (targets) |
+| Static IR drop, partition | 0.6% | 0.326% functional (137.01 mW); 0.168% over the 2 ns shift slot (75.30 mW); 0.034% over a 10 ns frame | signoff-clean-12 |
+| Static IR drop, top | 1.8% | 1.741% functional (590.22 mW); 0.926% in shift slots 0 to 3 and 0.605% in slot 4 | signoff-clean-12 |
+| Clock pin slew at TT | 60 ps | 30.9 ps partition, 29.3 ps top | signoff-clean-12 |
+| Shift through every chain | passes on the final netlists | 90,308 scan outputs over 5,177 shifts a group, no mismatch | signoff-clean-12 |
+| Shift-mode hold at FF, flat | clean | +7.7 ps within groups 0 to 3, +17.6 ps within group 4 (`runs/shift_hold.rst`) | signoff-clean-12 |
+| Equivalence with the RTL | proved | 2,163 points partition, 1,166 top | signoff-clean-12 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at both levels; mutants 30 of 30 and 17 of 20 partition, 28 of 30 and 19 of 20 top | signoff-clean-12 |
+| Gate-level simulation | every run, every start | 24 of 24 at both levels | signoff-clean-12 |
+| Spare cells | about 1% of the placed cell area, every kind within reach | farthest row site from a spare of each kind 26.3 um partition (bound 30 um), 58.6 um top (bound 60 um) | signoff-clean-12 (spare-reach) |
 | Metal-only rehearsals | no cell added, removed, moved or resized | 0, 0, 0, 0 at both levels on the layout of release 1.1; not run on the current layout (`runs/eco_rehearsal.rst`) | eco-top-1, eco-part-2 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (partition 29 checks, top 30); one project check open | signoff-clean-10 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (partition 29 checks, top 30), every project check passed | signoff-clean-12 |
 
 The top's shift slots 0 to 3 count all four partitions at the partition's
 slot load at once, although only one partition pulses in each slot, so the
 four slots give one figure, which bounds each of them from above. Slot 4
-counts each partition at 2.19 mW of leakage, 0.01 mW under the 2.20 mW of
-the partition's shift run in signoff-clean-10.
+counts each partition at 2.25 mW, its leakage in the partition's shift run.
 
 ## Hand-off set
 
