@@ -877,3 +877,14 @@ macros. A record of each row sits beside this table.
      - 0
      - see record
      - ``signoff_clean.rst``
+   * - ci-ea43991
+     - ea43991
+     - both
+     - ``.ci/run`` on a fresh clone with an empty HOME: 12 of 12 steps passed in 23 min; bench at 8 banks 8.000 records a cycle over 20,480 cycles, list interval 32.000
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``outline.rst``
